@@ -31,6 +31,7 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 200
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
 
 # later stages, each in a file of its own so that a change redoes only that stage and the ones after it
 include $(FLOW_DIR)/floorplan.mk

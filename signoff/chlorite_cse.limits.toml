@@ -99,3 +99,8 @@ load_ff = 10
 figure = "resolve_cycles_per_pass"
 value = "bench_resolve_cycles / bench_resolve_passes"
 max = 1500
+
+# outline: the 3:2 die that 53% starting utilization gives the frozen netlist (2,092.32 x 1,394.82 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2919000

@@ -62,9 +62,5 @@ what = "unread_input"
 names = ["pkt_cmddata[16]", "pkt_cmddata[17]", "pkt_cmddata[18]", "pkt_cmddata[19]", "pkt_cmddata[20]", "pkt_cmddata[21]", "pkt_cmddata[22]", "pkt_cmddata[23]"]
 reason = "reserved header field, and data bits above every register's width"
 
-# synthesis maps the registered sine and cosine tables into ROM read ports, whose flops lose their names, and folds
-# the constant bit 0 of t3 into the frame-number difference, so these registers have no partner by name
-[[retimed]]
-registers = ["u_derot.cos_magnitude_even", "u_derot.cos_magnitude_odd", "u_derot.sin_magnitude_even",
-  "u_derot.sin_magnitude_odd", "u_dec.difference", "u_dec.partial"]
-reason = "ROM output registers of the derotator's tables renamed by synthesis, and the decoder's difference and partial sum re-encoded around the constant bit 0 of t3"
+# No register is retimed: synthesis keeps every register's name (the derotator's table registers included), and
+# flow/synth_names.tcl keeps bit 0 of the decoder's t3, which synthesis would otherwise fold to a constant.
