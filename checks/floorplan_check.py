@@ -169,7 +169,7 @@ if "u_cell_ram" in macros and "u_cand_ram" in macros:
     if north_rings and not 60.0 <= min(box[1] for box in north_rings) - CHANNEL_UM - candidate_box[3] < 64.0:
         fail(f"u_cand_ram lies {min(box[1] for box in north_rings) - CHANNEL_UM - candidate_box[3]:.1f} um below the north pin channel, expected 60 um")
 
-# supply pins of every macro on the grid: a via on each Metal4 port
+# supply pins of every macro on the grid: two vias on each Metal4 port
 vias = {"VDD": [], "VSS": []}
 for name in vias:
     for swire in block.findNet(name).getSWires():
@@ -191,8 +191,9 @@ for wrapper, inst in macros.items():
         for mpin in iterm.getMTerm().getMPins():
             for geometry in mpin.getGeometry():
                 port = placed_box(inst, geometry)
-                if not any(overlaps(port, via) for via in vias[net]):
-                    fail(f"{wrapper}/{pin} port at ({port[0]:.1f}, {port[1]:.1f}) has no via to the grid")
+                count = sum(1 for via in vias[net] if overlaps(port, via))
+                if count < 2:
+                    fail(f"{wrapper}/{pin} port at ({port[0]:.1f}, {port[1]:.1f}) has {count} vias to the grid, expected two")
 
 # nothing on TopMetal2, and signals on Metal1 to Metal5
 for net in block.getNets():

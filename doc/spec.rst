@@ -867,8 +867,9 @@ All SRAM pins lie on one long edge of the macro, on Metal2, and the macros block
   two macros. The west end of the band is open, so the candidate, stream and job nets from the west band run
   straight into the middle band.
 - A channel of at least 30 um in front of every macro's pin edge is kept free of standard cells, except for the
-  capture registers of the rings and of ``u_cand_ram``, which sit in the two rows next to the macro under the pin
-  that drives them.
+  capture registers. Those of the rings and of ``u_cand_ram`` sit in the two rows next to the macro under the pin
+  that drives them. Those of ``u_cell_ram`` stand in a column at the ends of the rows next to its pin edge, each in
+  the row under its pin.
 
 The detectors are stacked in ARFCN order in the west band, ARFCN 0 at the north, each beside its ``chan_data``
 pins, with the CORDIC on the band's east side. The ring writers sit at their rings' pin channels. The derotator
@@ -972,8 +973,7 @@ The capture registers therefore sit within 30 um of the data pins, with no logic
 1.25 ns remains after the flop's setup time and input slew (estimate, without clock skew). The 6:1 select is in
 the next stage. The 256x48 macros' clock-to-output is 5.35 to 5.57 ns, which leaves about 1.44 ns after the
 derate and the uncertainty, so their data outputs also go to a flop with no logic ahead of it. The candidate
-RAM's capture registers are placed by script under its pins, like the rings'. The cell RAM's are left to the
-placer, which may put a repair buffer ahead of them.
+RAM's and the cell RAM's capture registers are placed by script under their pins, like the rings'.
 
 **Broadcast.** The broadcast register reaches every lane in the same cycle as that lane's add. Each bit drives
 one multiplexer input per lane, and the tool buffers the net along its bit column. At 24 lanes the array is about
@@ -995,7 +995,11 @@ The grid uses Metal1 rails along the cell rows, Metal5 straps running east to we
 north to south. The TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip. The rings'
 Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north to south and are crossed by Metal5 straps every
 15 um, and so are those of the lying candidate RAM. The upright cell RAM has those pins running east to west, so
-they are joined by the core's TopMetal1 straps with stacked vias, at least one on each pin. The static IR drop is within 3% per rail, fed at the TopMetal1 pins.
+they are joined by the core's TopMetal1 straps with stacked vias. Its shortest ``VDD!`` pins reach 38.83 um in from
+the pin edge, 1 um more than the strap pitch of each net, so the straps are set from that edge: a ``VDD`` strap
+stands 0.6 um outside it and the next one ends 0.57 um beyond the pins' ends, and the core's Metal5 straps stop
+5 um short of the macro. Every supply pin of every macro then has at least two vias. The static IR drop is within
+3% per rail, fed at the TopMetal1 pins.
 
 Reference documents
 ===================

@@ -213,6 +213,49 @@ dict for {row spans} $capture_rows {
   }
 }
 
+# capture registers of the upright cell RAM: the flop that each A_DOUT pin drives, in the row under that pin's centre,
+# at the end of the row next to the macro, with room for the repair to upsize it. Its channel leaves a column there,
+# whose other rows are blocked.
+lassign [macro_box $macros u_cell_ram] cell_left cell_bottom cell_right cell_top
+set column_left [expr {$cell_left - 24.0}]
+set column_rows [dict create]
+foreach iterm [[dict get $macros u_cell_ram] getITerms] {
+  if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set row_y [expr {$core_bottom + floor(($pin_y - $core_bottom) / $row_height) * $row_height}]
+  set row_right $column_left
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {abs([$row_box yMin] / double($dbu) - $row_y) < 0.01 && [$row_box xMax] / double($dbu) <= $cell_left} {
+      set row_right [expr {max($row_right, [$row_box xMax] / double($dbu))}]
+    }
+  }
+  if {$row_right == $column_left} {
+    utl::error FLW 804 "no row ends at the cell RAM's pin edge at y $row_y"
+  }
+  foreach sink [[$iterm getNet] getITerms] {
+    if {[$sink isInputSignal] && [is_flop [$sink getInst]]} {
+      set inst [$sink getInst]
+      set width [expr {max([[$inst getMaster] getWidth], [[[ord::get_db] findMaster sg13g2_sdfrbpq_2] getWidth]) / double($dbu)}]
+      place_fixed $inst [expr {$row_right - $width}] $row_y
+      dict set column_rows [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+    }
+  }
+}
+puts "bit_columns: u_cell_ram, [dict size $column_rows] capture registers"
+set column_first_row [expr {int(floor(($cell_bottom - $core_bottom) / $row_height + 1e-6))}]
+set column_last_row [expr {int(ceil(($cell_top - $core_bottom) / $row_height - 1e-6)) - 1}]
+for {set row $column_first_row} {$row <= $column_last_row} {incr row} {
+  set y_dbu [expr {round(($core_bottom + $row * $row_height) * $dbu)}]
+  set right [expr {[dict exists $column_rows $y_dbu] ? [dict get $column_rows $y_dbu] : round($cell_left * $dbu)}]
+  if {$right > round($column_left * $dbu)} {
+    odb::dbBlockage_create $block [expr {round($column_left * $dbu)}] $y_dbu $right [expr {$y_dbu + round($row_height * $dbu)}]
+  }
+}
+
 # every scripted site, for the check of the routed database
 set sites [open $::env(RESULTS_DIR)/scripted_sites.tsv w]
 puts $sites "instance\torient\tx_dbu\ty_dbu"

@@ -93,7 +93,9 @@ hard_blockage $block $ring_row_left [expr {$north_y - $channel}] $core_right $no
 hard_blockage $block $ring_row_left $south_capture_top $core_right [expr {$south_y + $ring_height + $channel}]
 set candidate_capture_bottom [expr {(floor(($candidate_y - $core_bottom) / $row_height + 1e-6) - 3) * $row_height + $core_bottom}]
 hard_blockage $block $candidate_x [expr {$candidate_y - $channel}] $core_right $candidate_capture_bottom
-hard_blockage $block [expr {$cell_x - $channel}] $cell_y $cell_x [expr {$cell_y + $table_height}]
+# the upright cell RAM's capture registers take the 24 um column of its channel next to the pin edge, and the
+# placement script blocks the rest of that column
+hard_blockage $block [expr {$cell_x - $channel}] $cell_y [expr {$cell_x - 24.0}] [expr {$cell_y + $table_height}]
 
 # soft blockages over the gaps between macros
 proc soft_blockage {block x1 y1 x2 y2} {

@@ -14,7 +14,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.2 -spacing 35.6 -pitch 75.6 -offset 20.79
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 16.7 -pitch 37.8 -offset 9.45
+
+# The upright cell RAM's VDD! pins reach 38.83 um in from its pin edge, 1 um more than the strap pitch, so a fixed
+# offset can leave them one via each. The TopMetal1 straps are set on that edge instead: a VDD strap 0.6 um west of
+# it and the next one 1.63 um short of the pins' ends gives every VDD! pin two vias, and the VDDARRAY! and VSS! pins
+# two and three.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set pin_edge {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x48_c2_bm_bist" && [$inst getOrient] eq "R270"} {
+    set pin_edge [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  }
+}
+if {$pin_edge eq {}} {
+  utl::error FLW 803 "no upright RM_IHPSG13_1P_256x48_c2_bm_bist for the TopMetal1 strap offset"
+}
+set top_offset [expr {round(fmod($pin_edge + 0.5 - $core_left, 37.8) * 200) / 200.0}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 16.7 -pitch 37.8 -offset $top_offset -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
@@ -28,7 +46,7 @@ add_pdn_connect -grid rings -layers {Metal5 TopMetal1}
 
 # the upright cell RAM: its Metal4 pins run east-west, so the core's TopMetal1 straps cross it with stacked vias. No
 # metal5 strap may pass over it, since one lying along a pin of the other net would block every via to that pin.
-# the shortest VDD! pins span 38.8 um across the macro, which the core straps' 37.8 um pitch always reaches.
+# The core's Metal5 straps stop 5 um short of it, clear of the VDD! vias under the TopMetal1 strap at its pin edge.
 define_pdn_grid -name tables -macro -cells RM_IHPSG13_1P_256x48_c2_bm_bist -orient {R90 R270 MXR90 MYR90} \
-  -voltage_domains CORE -obstructions Metal5
+  -voltage_domains CORE -obstructions Metal5 -halo 5.0
 add_pdn_connect -grid tables -layers {Metal4 TopMetal1}
