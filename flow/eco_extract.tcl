@@ -2,14 +2,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_DB) $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# The placement and global-route estimates missed the long nets that detour around the upright tables, so the last
-# repair runs on the routed wires, 11% above nominal RC at the slow corner and 11% below at the fast one.
+# The last repair runs on the routed wires, 11% above nominal RC at the slow corner and 11% below at the fast one, as
+# sign-off extracts them. adjust_rc scales what extraction has already written, so each corner is extracted afresh.
 define_process_corner -ext_model_index 0 X
 foreach {corner factor} {slow 1.11 fast 0.89} {
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
   write_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF_PREFIX)_$corner.spef
-  adjust_rc -res_factor [expr {1.0 / $factor}] -cc_factor [expr {1.0 / $factor}] -gndc_factor [expr {1.0 / $factor}]
 }
 
 # timing on those parasitics

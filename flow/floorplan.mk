@@ -1,4 +1,8 @@
 # floorplan
+
+# wire resistance and capacitance for every estimate from here on, fitted to extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
 export CORE_UTILIZATION_TARGET = 53
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
