@@ -9,4 +9,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-puts "cts_blockages: [llength $::lifted_blockages] hard blockages lifted for the tree"
+puts "cts_prepare: [llength $::lifted_blockages] hard blockages lifted for the tree"
+
+# clock gates beside their registers
+source [file join [file dirname [info script]] clock_gates.tcl]

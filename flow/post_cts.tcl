@@ -1,8 +1,28 @@
-# hard blockages back, lifted for the tree by cts_blockages.tcl
+# hard blockages back, lifted for the tree by cts_prepare.tcl
 foreach box $::lifted_blockages {
   odb::dbBlockage_create [ord::get_db_block] {*}$box
 }
 puts "post_cts: [llength $::lifted_blockages] hard blockages restored"
+
+# The tree builder joins an isolated register to the nearest node of its H-tree, up to 400 um away, where the clock
+# slew at the typical corner reached 500 ps. Such a register gets a buffer of its own beside it.
+set far_registers 0
+foreach pin [all_registers -clock_pins] {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 100 * $dbu} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_far_$far_registers -net_name clknet_far_$far_registers
+    incr far_registers
+  }
+}
+puts "post_cts: $far_registers registers over 100 um from their clock driver, each with a buffer beside it"
 
 # port budgets count from the built tree's mean arrival, so the constraints are read again before timing repair
 set ::clock_tree_built 1
@@ -19,7 +39,10 @@ insert_sram_delays
 
 repair_timing_helper
 detailed_placement
-check_placement -verbose
+if {[catch {check_placement -verbose} message]} {
+  write_db $::env(RESULTS_DIR)/4_1_cts_error.odb
+  error "post_cts: placement check failed, database in 4_1_cts_error.odb: $message"
+}
 
 # timing after the tree
 estimate_parasitics -placement

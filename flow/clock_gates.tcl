@@ -1,0 +1,75 @@
+# Each clock gate's registers spread over up to 1.1 mm (the detectors' bit columns span the core's width), and the
+# tree builder then hung seven to ten levels of buffers under each gate, which the root's delay buffers had to match
+# everywhere else: 3.8 ns of insertion delay. A gate is split here instead into copies that stand beside their
+# registers, one for each group of at most 64 registers within 150 um (half-perimeter), so that each copy drives a
+# tree of two levels and the main tree reaches the copies like any other sink. The copies share the gate's enable and
+# test enable.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set group_size 64
+set group_span [expr {150.0 * $dbu}]
+
+# sinks split at the median of their wider side until each group is small and close
+proc split_sinks {sinks size span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && $width + $height <= $span || [llength $sinks] == 1} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_sinks [lrange $sorted $half end] $size $span]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [split_sinks $sinks $group_size $group_span]
+
+  # the first group keeps the gate, each other group gets a copy on a new net
+  set index 0
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$index"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_part$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr index
+  }
+}
+global_connect
+puts "clock_gates: [llength $gates] gates, $copies copies beside their registers"
