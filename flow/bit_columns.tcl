@@ -149,9 +149,9 @@ dict for {detector parts} $detector_bits {
 }
 
 # capture registers of the rings and of the lying candidate RAM: the flop that each A_DOUT pin drives, under that pin
-# in one of two rows next to the macro, alternate flops in the outer row so that neighbours never touch. The rest
-# of those two rows is then blocked, which completes the pin channel. Along the ring rows the blocked rows run from
-# the west end of the rows to the east core edge, across the gaps.
+# in one of two rows next to the macro, alternate flops in the outer row so that neighbours never touch. The rest of
+# those two rows is then blocked, leaving room for the repair to upsize each flop, which completes the pin channel.
+# Along the ring rows the blocked rows run from the west end of the rows to the east core edge, across the gaps.
 set ring_row_left [lindex [macro_box $macros u_ring0] 0]
 set capture_rows [dict create]
 foreach wrapper {u_ring0 u_ring1 u_ring2 u_ring3 u_ring4 u_ring5 u_cand_ram} {
@@ -191,7 +191,8 @@ foreach wrapper {u_ring0 u_ring1 u_ring2 u_ring3 u_ring4 u_ring5 u_cand_ram} {
     }
     place_fixed $inst [expr {$pin_x - double([[$inst getMaster] getWidth]) / $dbu / 2}] $y
     set box [$inst getBBox]
-    dict lappend capture_rows [list [$box yMin] [expr {round($row_left * $dbu)}]] [list [$box xMin] [$box xMax]]
+    set upsized [expr {[$box xMin] + [[[ord::get_db] findMaster sg13g2_sdfrbpq_2] getWidth]}]
+    dict lappend capture_rows [list [$box yMin] [expr {round($row_left * $dbu)}]] [list [$box xMin] [expr {max([$box xMax], $upsized)}]]
     incr index
   }
   puts "bit_columns: $wrapper, $index capture registers"
@@ -234,7 +235,7 @@ foreach iterm [[dict get $macros u_cell_ram] getITerms] {
     }
   }
   if {$row_right == $column_left} {
-    utl::error FLW 804 "no row ends at the cell RAM's pin edge at y $row_y"
+    utl::error FLW 807 "no row ends at the cell RAM's pin edge at y $row_y"
   }
   foreach sink [[$iterm getNet] getITerms] {
     if {[$sink isInputSignal] && [is_flop [$sink getInst]]} {

@@ -42,7 +42,9 @@ remove_fillers
 global_route -start_incremental
 repair_design_helper
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+# hold buffers go only where setup keeps 0.2 ns, since in an earlier build they sat on paths that clock skew had
+# shortened and took the setup slack of the critical ones
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.2 -verbose
 detailed_placement
 source [file join [file dirname [info script]] refix_sites.tcl]
 check_placement -verbose

@@ -20,12 +20,12 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# the outline is 3:2 with its long edges north and south. Margins are whole rows and sites, so the core stays on the
-# rows and routing tracks, and the east and west ones are half as wide again as the north and south ones, so the die
-# is 3:2 as well (within a site).
+# the outline is 3:2 with its long edges north and south, its core height the nearest whole number of rows. Margins
+# are whole rows and sites, so the core stays on the rows and routing tracks, and the east and west ones are half as
+# wide again as the north and south ones, so the die is 3:2 as well (within a site).
 set margin_y [expr {6 * $row_height}]
 set margin_x [expr {71 * $site_width}]
-set core_height [expr {ceil(sqrt($core_area / 1.5) / $row_height) * $row_height}]
+set core_height [expr {round(sqrt($core_area / 1.5) / $row_height) * $row_height}]
 set core_width [expr {round((1.5 * ($core_height + 2 * $margin_y) - 2 * $margin_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

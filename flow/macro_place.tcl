@@ -49,7 +49,7 @@ proc place_wrapped {block wrapper x y orient} {
       return
     }
   }
-  utl::error FLW 802 "no macro inside $wrapper"
+  utl::error FLW 809 "no macro inside $wrapper"
 }
 
 # ring rows, flush with the north, south and east core edges. A ring's pins are all on its bottom edge, so R0 faces
@@ -74,9 +74,9 @@ set cell_y [expr {$south_y + $ring_height + $channel}]
 set candidate_width [expr {double([$table_master getWidth]) / $dbu}]
 set candidate_height [expr {double([$table_master getHeight]) / $dbu}]
 set candidate_x [snap_west [expr {$core_right - $candidate_width}]]
-# its edge keeps the north rings' offset from the row grid, clear of the Metal1 rail along a row boundary, which
-# would touch the macro's own Metal1
-set grid_offset [expr {fmod($north_y - $core_bottom, $row_height)}]
+# Its edges stay clear of the Metal1 rail along a row boundary, which would touch the macro's own Metal1: the macro
+# is 31.42 rows high, so its bottom sits 1.09 um above a boundary and its top 1.09 um below one.
+set grid_offset [expr {($row_height - fmod($candidate_height, $row_height)) / 2.0}]
 set candidate_y [expr {$core_bottom + floor(($north_y - $channel - 60.0 - $candidate_height - $core_bottom - $grid_offset) / $row_height) * $row_height + $grid_offset}]
 place_wrapped $block u_cell_ram $cell_x $cell_y R270
 place_wrapped $block u_cand_ram $candidate_x $candidate_y R0

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$pin_edge eq {}} {
-  utl::error FLW 803 "no upright RM_IHPSG13_1P_256x48_c2_bm_bist for the TopMetal1 strap offset"
+  utl::error FLW 806 "no upright RM_IHPSG13_1P_256x48_c2_bm_bist for the TopMetal1 strap offset"
 }
 set top_offset [expr {round(fmod($pin_edge + 0.5 - $core_left, 37.8) * 200) / 200.0}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 16.7 -pitch 37.8 -offset $top_offset -starts_with POWER
