@@ -5,6 +5,7 @@ export TMPDIR := /tmp
 
 include flow/Makefile.flow
 include checks/checks.mk
+include flow/views.mk
 
 CONFIG = signoff/chlorite_cse.toml
 SIGNOFF_OUT = build/signoff
@@ -56,7 +57,7 @@ picture: place
 	convert build/layout.png -colorspace Gray -colors 16 -depth 4 runs/layout.png
 
 # the project's own checks on the routed layout, each run even after another fails
-OWN_CHECKS = check-scan check-sites check-clocks check-topmetal2 check-four-state
+OWN_CHECKS = check-scan check-sites check-clocks check-topmetal2 check-four-state check-views
 own-checks: $(FINAL_STAMP)
 	mkdir -p $(FLOW_WORK)/own_checks
 	failed=0; \

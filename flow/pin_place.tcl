@@ -55,9 +55,27 @@ set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) 
 set table_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x48_c2_bm_bist]
 set cell_top [expr {$core_bottom + $ring_height + 30.0 + double([$table_master getWidth]) / $dbu}]
 set north_y [expr {$core_top - $ring_height}]
-set grid_offset [expr {fmod($north_y - $core_bottom, $row_height)}]
+set grid_offset [expr {($row_height - fmod(double([$table_master getHeight]) / $dbu, $row_height)) / 2.0}]
 set candidate_y [expr {$core_bottom + floor(($north_y - 30.0 - 60.0 - double([$table_master getHeight]) / $dbu - $core_bottom - $grid_offset) / $row_height) * $row_height + $grid_offset}]
 place_edge $east_pins [expr {$die_right - 0.45}] [expr {$candidate_y - 30.0 - 10.0}] [expr {$cell_top + 40.0}]
+
+# a pin order file as make views writes it (pin edge layer x y width height) places every pin where it says
+if {[info exists ::env(PIN_ORDER_FILE)]} {
+  set pin_file [open $::env(PIN_ORDER_FILE)]
+  set listed 0
+  foreach line [split [read $pin_file] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    lassign $line name edge layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr listed
+  }
+  close $pin_file
+  if {$listed != [llength $west_pins] + [llength $east_pins]} {
+    utl::error FLW 808 "$::env(PIN_ORDER_FILE) places $listed pins, the plan has [expr {[llength $west_pins] + [llength $east_pins]}]"
+  }
+}
 
 # every port must have been named above
 foreach bterm [$block getBTerms] {

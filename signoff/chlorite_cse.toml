@@ -64,3 +64,24 @@ reason = "reserved header field, and data bits above every register's width"
 
 # No register is retimed: synthesis keeps every register's name (the derotator's table registers included), and
 # flow/synth_names.tcl keeps bit 0 of the decoder's t3, which synthesis would otherwise fold to a constant.
+
+# hand-off views, committed under views/ and built again from the final database by make views
+[[rebuilt]]
+committed = "views/chlorite_cse.lef"
+built = "$flow/views/chlorite_cse.lef"
+
+[[rebuilt]]
+committed = "views/chlorite_cse.pins"
+built = "$flow/views/chlorite_cse.pins"
+
+[[rebuilt]]
+committed = "views/chlorite_cse_pins.rst"
+built = "$flow/views/chlorite_cse_pins.rst"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$flow/views/*.sdc"

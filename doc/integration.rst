@@ -1,0 +1,425 @@
+========================
+Chlorite-CSE integration
+========================
+
+Chlorite-CSE is delivered to the chip as a flat hard macro in IHP SG13G2 with the cell name ``chlorite_cse``. It
+has two clock domains (``core_clk`` at 133 MHz and ``fabric_clk`` at 66 MHz), one reset pin for each, 246 signal
+pins on Metal3 on its west and east edges and its supply pins on TopMetal1. The chip places it, joins its supply
+pins from its own TopMetal2 grid, drives its clocks and times it from the views below. The function behind the
+pins is given in the specification and the interface specification.
+
+Every figure in this manual was measured on the database of run 5 (the flow of commit fd16eeb, recorded in the
+run table as "Both 256x48 macros at the east edge"). That database is not the signed-off one, so each figure is
+to be measured again on the final database, and the views are built again from it with the same commands.
+
+Views
+=====
+
+``make views`` builds every view from the final database of the flow into the flow's work folder (``views/``
+under it), and ``make update-views`` copies the small text views into ``views/`` of the repository, where they
+are committed. The GDS, the netlists and the parasitics stay build products. ``make views`` also writes
+``manifest.txt`` beside them, with the cell name, the outline and the SHA-256 of the database and of each view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - View
+     - File
+     - Committed
+   * - Layout
+     - ``chlorite_cse.gds``, the flow's merged GDS with the SRAMs
+     - no
+   * - Abstract
+     - ``chlorite_cse.lef``
+     - yes
+   * - Timing, slow corner (1.08 V, 125 C)
+     - ``chlorite_cse_slow_1p08V_125C.lib``
+     - yes
+   * - Timing, fast corner (1.32 V, -40 C)
+     - ``chlorite_cse_fast_1p32V_m40C.lib``
+     - yes
+   * - Constraints of each mode
+     - ``chlorite_cse_func.sdc``, ``chlorite_cse_shift.sdc``
+     - yes
+   * - Pin order
+     - ``chlorite_cse.pins``, and the pin table of this manual (``chlorite_cse_pins.rst``)
+     - yes
+   * - Netlist
+     - ``chlorite_cse.v``, and ``chlorite_cse_power.v`` with the ``VDD`` and ``VSS`` pins
+     - no
+   * - Parasitics
+     - ``chlorite_cse_slow_1p08V_125C.spef`` (RC 11% above nominal), ``chlorite_cse_fast_1p32V_m40C.spef``
+       (11% below)
+     - no
+
+The fast corner's standard cells are characterized at -40 C and its SRAMs at -55 C. Both are read together, and
+the Liberty view carries the standard cells' conditions.
+
+``make check-views`` reads the committed views as an integrator does and compares them with the final
+database. OpenROAD reads the LEF, and every pin's direction, use, layer and shapes must equal the database's,
+its size must equal the die, and the obstructions must be as described under Keep-outs. Every signal pin of the
+pin order file must be at its place in the database, and the flow's pin placement script must place the pins
+where a reordered copy of the file puts them. OpenSTA reads each Liberty file alone, with no warning, and its
+pins, directions, area, supply pins and nominal conditions must agree with the database. Its clock-to-output
+at every output, rising and falling, at a load of 10 fF, must lie within 1% or 5 ps (whichever is larger) of
+the path on the database with that corner's parasitics and no derates. On the views of run 5 the check passed,
+the worst difference being 1.2 ps at the slow corner and 1.0 ps at the fast one. ``make check-views-bad`` moves
+``irq`` by one track in a copy of the LEF and of the pin order file, delays its rising clock-to-output in a copy
+of the fast Liberty by 50 ps, and removes the slow Liberty from another copy, and it sees the check fail on each.
+
+Outline and orientation
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Run 5
+   * - Outline (LEF ``SIZE``, origin at the lower left corner)
+     - 2,098.08 x 1,398.60 um
+   * - Area (Liberty ``area``)
+     - 2,934,374.7 um\ :sup:`2`
+   * - Core, from the lower left corner
+     - (34.08, 22.68) to (2,064.00, 1,375.92) um
+   * - Metal of the block other than signal pins and their wires
+     - y from 22.05 to 1,376.55 um, on Metal1 to TopMetal1
+   * - TopMetal2
+     - none
+
+The block is delivered in orientation R0, with its long edges north and south and its signal pins on the west
+and east edges. The north and south edges carry no pins, and no metal of the block lies within 22.05 um of them.
+The wires from the pins run on Metal2 to Metal5 up to the west and east edges. A placement mirrored about the
+vertical axis (MY or R180) swaps the west and east pins, so the stream and the packet port change sides.
+
+The SRAMs of the block stand along its north and south core edges and at its east end, and the block's outline
+contains them. The specification (section Macros and channels) gives their places.
+
+Signal pins
+===========
+
+Every signal pin is a 0.90 x 0.30 um rectangle on Metal3 that touches the die edge, centred on a Metal3 track.
+The west edge holds 148 pins from y = 1,371.30 um down to 27.30 um, 8.82 to 9.24 um apart, and the east edge
+98 pins from y = 1,215.90 um down to 961.38 um, 2.52 to 2.94 um apart, between the two 256x48 SRAMs. The order
+along each edge is the one given in the specification (section Pins), and the table at the end of this manual
+gives every pin's place. The pin script of the current commit puts the east pins lower, because the candidate
+RAM moved after run 5: on run 5's outline it places them from y = 1,004.64 um down to 808.92 um, so the east
+pins of the final database will differ from this table.
+
+The pin order file lists one pin a line, from north to south on each edge::
+
+   chan_valid west Metal3 0.450 1371.300 0.900 0.300
+
+with the pin's name, edge, layer, centre (x and y, um) and size (width and height, um). When ``PIN_ORDER_FILE``
+names such a file in the floorplan stage's environment, the flow's pin placement script places every pin as the
+file says. The flow's stamps do not follow that file, so the floorplan stage must be redone by hand after a
+change to it.
+
+The inputs ``pkt_cmddata[16]`` to ``pkt_cmddata[23]`` (reserved header bits) are not read inside the block and
+have no load. ``scan_mode`` drives the test enables of the thirteen clock gates and five gates of the reset
+synchronizers' bypass with no port buffer, and its pin capacitance is 0.92 pF at the slow corner. Every other
+input goes to one cell, a hold delay cell (166 pins) or a buffer, and every output is driven by a buffer.
+
+Supply
+======
+
+The supply pins are the block's TopMetal1 straps, which run north to south over the full core height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Pin
+     - Straps
+     - Width
+     - Centres
+   * - ``VDD``
+     - 53
+     - 2.2 um
+     - x = 62.43 um to 2,028.03 um, every 37.8 um
+   * - ``VSS``
+     - 54
+     - 2.2 um
+     - x = 43.53 um to 2,046.93 um, every 37.8 um
+
+The straps of the two nets alternate 18.9 um apart, from y = 22.46 um to 1,376.14 um (the westmost ``VSS`` strap
+from 22.05 um to 1,376.55 um). The block has no shape on TopMetal2, which is left to the chip. The chip joins
+the straps from TopMetal2 lines that run east to west across the block, with TopVia2 cuts on each crossing of
+the same net (0.9 um cuts, at least 1.06 um apart, enclosed by 0.5 um on both layers, so one column of cuts fits
+on a 2.2 um strap). The chip's TopMetal2 lines must keep the kit's rule TM2.bR: two TopMetal2 lines of which one
+is wider than 5 um and that run side by side for more than 50 um, which every line across the block does, must
+be at least 5 um apart. Every strap of both nets must be joined, since the block's drop below is measured with
+every strap held at the supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Supply figure
+     - Requirement or share
+     - Run 5
+   * - Static IR drop, whole path to the cells
+     - 3% a rail
+     -
+   * - Drop inside the block, from its TopMetal1 pins
+     -
+     - 0.23% on ``VDD``, 0.20% on ``VSS``
+   * - Drop left to the chip, up to the TopMetal1 pins
+     - 3% less the block's share
+     - 2.77% on ``VDD``, 2.80% on ``VSS``
+   * - Power at the testbench workload, at the signed-off periods
+     -
+     - 123 mW
+
+The drop and power figures are those of the sign-off run of run 5.
+
+Clocks
+======
+
+Each clock pin drives the root of the block's own tree. The insertion delay and the skew below are measured
+from an ideal edge at the clock pin to the rising edge at every register and SRAM clock pin, each arrival
+taken midway between its early and late value, with the extracted parasitics of that corner and that corner
+alone loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 14 16 16 16
+
+   * - Clock
+     - Corner
+     - Clock pins
+     - Insertion delay, mean
+     - Range
+     - Skew
+   * - ``core_clk``
+     - slow
+     - 9,051
+     - 3.606 ns
+     - 2.801 to 4.070 ns
+     - 1.269 ns
+   * - ``core_clk``
+     - fast
+     - 9,051
+     - 1.657 ns
+     - 1.313 to 1.934 ns
+     - 0.621 ns
+   * - ``fabric_clk``
+     - slow
+     - 392
+     - 0.657 ns
+     - 0.517 to 0.686 ns
+     - 0.168 ns
+   * - ``fabric_clk``
+     - fast
+     - 392
+     - 0.304 ns
+     - 0.245 to 0.321 ns
+     - 0.077 ns
+
+The project's own clock check reads 3.79 ns for the mean ``core_clk`` insertion delay of run 5 at the slow
+corner, since it drives the clock pin through the SDC's ``sg13g2_buf_4``. The skew of ``core_clk`` comes from
+the leaf buffers that run 5's tree builder moved far from their sinks (Both 256x48 macros at the east edge,
+section Run 5), and the specification limits the spread only at the port registers.
+
+The chip's tree must reach the block's clock pins early by the block's insertion delay, so that the registers of
+the chip that exchange data with the block are clocked at the same time as the block's registers. The Liberty
+views give the range of the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each
+clock pin, and a chip tree builder that reads them balances to them. Note that OpenSTA with ideal clocks
+subtracts these arcs from every clock-to-output of the block, while with propagated clocks it counts the
+whole clock-to-output, so the chip's timing after its tree must use propagated clocks.
+
+Timing views
+============
+
+Each Liberty file was written by OpenSTA's ``write_timing_model`` in a session with its corner alone, with that
+corner's parasitics and the functional mode's constraints without the SDC's drivers and loads. Every arc is
+therefore the block's own at that corner, without on-chip variation derates, and the chip applies its own
+derates (the block is closed with 5%). The views hold the functional mode only, in which ``scan_en`` and
+``scan_mode`` are 0 and have no arcs. An output's table is indexed by the total load on its driver, and the
+pin's ``capacitance`` is the block's own wire, so the chip's load adds to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Pins
+     - Clock
+     - Slow corner
+     - Fast corner
+   * - ``chan_ready`` clock-to-output
+     - ``core_clk``
+     - 4.32 to 4.34 ns
+     - 1.95 to 1.96 ns
+   * - ``irq`` clock-to-output
+     - ``core_clk``
+     - 4.54 to 4.60 ns
+     - 2.03 to 2.05 ns
+   * - ``pkt_*`` clock-to-output
+     - ``fabric_clk``
+     - 1.16 to 1.54 ns
+     - 0.52 to 0.66 ns
+   * - ``chan_valid``, ``chan_data`` setup, hold
+     - ``core_clk``
+     - -2.60 ns, 2.88 ns
+     - -1.24 ns, 1.34 ns
+   * - ``frame_*`` setup, hold
+     - ``core_clk``
+     - -2.11 ns, 2.79 ns
+     - -1.05 ns, 1.30 ns
+   * - ``pkt_*`` inputs setup, hold
+     - ``fabric_clk``
+     - 4.18 ns, 0.37 ns
+     - 1.63 ns, 0.18 ns
+
+The clock-to-output figures are at 10 fF of load and relative to the edge at the clock pin, and the setup and
+hold figures are the largest of their group. The long setup of the packet inputs is that of ``pkt_rspack``,
+which also drives the load enable of the response register (specification, section Port budgets).
+
+Port budgets
+============
+
+The SDC of each mode is the block's SDC as OpenSTA reads it in that mode at the slow corner, written out again
+with every port named. A port delay counts from the clock's arrival at a reference register of the block, the register
+nearest the mean insertion delay at the slow corner (``u_det5/cand_re[1]`` for ``core_clk``,
+``u_pkt/f_req_words[68]`` for ``fabric_clk`` in run 5), so it is the part of the cycle left to the chip when the
+chip's registers are balanced with the block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 23 23
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``chan_valid``, ``chan_data``, ``chan_ready``
+     - west
+     - ``core_clk``
+     - 4.89 ns, 0
+     - 4.89 ns, 0
+   * - ``frame_strobe``, ``frame_number``
+     - east
+     - ``core_clk``
+     - 3.76 ns, 0
+     -
+   * - ``irq``
+     - east
+     - ``core_clk``
+     -
+     - 3.38 ns, 0
+   * - ``pkt_*``
+     - east
+     - ``fabric_clk``
+     - 6.06 ns, 0
+     - 6.06 ns, 0
+   * - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]`` in ``func``
+     - west
+     - ``core_clk``
+     - 3.008 ns, 0
+     - 3.008 ns, 0
+   * - ``scan_in[7]``, ``scan_out[7]`` in ``func``
+     - east
+     - ``fabric_clk``
+     - 6.06 ns, 0
+     - 6.06 ns, 0
+   * - every port with a delay in ``shift``
+     - both
+     - both, 40 ns
+     - 16.0 ns, 0
+     - 16.0 ns, 0
+
+Every input is driven in the budget by an ``sg13g2_buf_4``, ``chan_ready`` drives 20 fF and every other output
+10 fF. The chip's drivers must be at least as strong, and its loads no larger. The reset pins have no clocked
+budget. Inside the block each reaches its synchronizers within 7.52 ns (a ``set_max_delay`` of the SDC), and hold
+is not checked on them. The paths between the two clocks are bounded to 7.52 ns inside the block, and the clocks
+may be asynchronous at the chip.
+
+Resets
+======
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. Each asserts its domain's reset at once
+and is released through the domain's own two-flop synchronizer, so the chip may drive them from any clock or
+none. Each pin must stay low for the minimum length of the specification (section Minimum reset lengths), during
+which both clocks run, because each reset also clears the other domain's half of the mailbox through a
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reset
+     - Minimum low time
+   * - ``core_rst_n``
+     - 17 core cycles and 8 fabric cycles, 127.84 ns
+   * - ``fabric_rst_n``
+     - 8 fabric cycles, 121.2 ns
+
+In scan mode (``scan_mode`` at 1) the synchronizers pass the reset pins straight through.
+
+Scan
+====
+
+The block has full scan in eight chains, clocked by their domain's clock and shifted with ``scan_en`` and
+``scan_mode`` both at 1. In the ``shift`` mode both clocks run at 25 MHz (40 ns). In functional operation both
+are held at 0, and the SDC of the ``func`` mode sets them to 0 by case analysis. Capture uses the functional
+clocks and is timed in the ``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chain
+     - Clock
+     - Flops in run 5
+     - Pins
+   * - 0 to 5
+     - ``core_clk``
+     - 1,292 each
+     - ``scan_in[i]``, ``scan_out[i]``, west
+   * - 6
+     - ``core_clk``
+     - 1,291
+     - ``scan_in[6]``, ``scan_out[6]``, west
+   * - 7
+     - ``fabric_clk``
+     - 392
+     - ``scan_in[7]``, ``scan_out[7]``, east
+
+One load of the longest chains takes 1,292 shift cycles, 51.7 us at 25 MHz. ``scan_mode`` carries 0.92 pF
+(slow corner), and the chip's driver must be sized for it.
+
+Keep-outs and antennas
+======================
+
+The LEF obstructs Metal1 to Metal5 over the whole outline, cut back by one Metal3 track (0.42 um) around each
+signal pin, and TopMetal1 everywhere outside the supply straps, cut back by one TopMetal1 pitch (2.28 um) around
+each strap. It obstructs nothing on TopMetal2, where the chip may route over the block under the kit's rules and
+TM2.bR. The chip reaches each signal pin on Metal3 from outside the outline. The east pins stand 2.52 um apart,
+six Metal3 tracks, so the chip must leave the channel in front of them free for about their 255 um span.
+
+The LEF gives the antenna figures of the cells on each pin's net inside the block: ``ANTENNAGATEAREA`` of the
+gates that an input reaches and ``ANTENNADIFFAREA`` of an output's driver and of the antenna diodes that the
+block's router placed on the net. In run 5, 166 inputs reach one hold delay cell (0.1092 um\ :sup:`2`) and 21
+one port buffer (0.1807 um\ :sup:`2`). With these the chip's antenna check
+sees the block's gates on nets that cross its edge. The LEF gives no ``ANTENNAPARTIALMETALAREA``, so the metal of
+such a net inside the block is not counted. The block's own antenna check passed in run 5.
+
+Open items
+==========
+
+- Every figure and view here comes from run 5, which is not signed off: setup misses by 1.46 ns inside the block,
+  and clock slew, 19 data-pin slews, one LVS fault and five DRC markers stay open (Chlorite-CSE, section
+  Status).
+  The Liberty views carry only the paths through the pins, so they do not show the internal misses.
+- The final database will be measured again, and its views built and checked with ``make views`` and
+  ``make check-views`` before release.
+- There is no typical-corner Liberty, no power data in the Liberty views and no view of the ``shift`` mode's
+  timing other than its SDC.
+- The partial metal areas of the pin nets are not in the LEF.
+
+Pin table
+=========
+
+.. include:: ../views/chlorite_cse_pins.rst
