@@ -74,9 +74,10 @@ set cell_y [expr {$south_y + $ring_height + $channel}]
 set candidate_width [expr {double([$table_master getWidth]) / $dbu}]
 set candidate_height [expr {double([$table_master getHeight]) / $dbu}]
 set candidate_x [snap_west [expr {$core_right - $candidate_width}]]
-# Its edges stay clear of the Metal1 rail along a row boundary, which would touch the macro's own Metal1: the macro
-# is 31.42 rows high, so its bottom sits 1.09 um above a boundary and its top 1.09 um below one.
-set grid_offset [expr {($row_height - fmod($candidate_height, $row_height)) / 2.0}]
+# Its pin edge lies 2.98 um above a row boundary, so the row below keeps its well over 1.8 um from the macro's, which
+# runs 0.225 um outside that edge (NW.b1). The macro is 31.42 rows high, so its top edge then lies 0.80 um above the
+# next boundary, clear of that row's Metal1 rail, which would touch the macro's own Metal1.
+set grid_offset 2.98
 set candidate_y [expr {$core_bottom + floor(($north_y - $channel - 60.0 - $candidate_height - $core_bottom - $grid_offset) / $row_height) * $row_height + $grid_offset}]
 place_wrapped $block u_cell_ram $cell_x $cell_y R270
 place_wrapped $block u_cand_ram $candidate_x $candidate_y R0

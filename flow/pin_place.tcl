@@ -55,7 +55,7 @@ set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) 
 set table_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x48_c2_bm_bist]
 set cell_top [expr {$core_bottom + $ring_height + 30.0 + double([$table_master getWidth]) / $dbu}]
 set north_y [expr {$core_top - $ring_height}]
-set grid_offset [expr {($row_height - fmod(double([$table_master getHeight]) / $dbu, $row_height)) / 2.0}]
+set grid_offset 2.98
 set candidate_y [expr {$core_bottom + floor(($north_y - 30.0 - 60.0 - double([$table_master getHeight]) / $dbu - $core_bottom - $grid_offset) / $row_height) * $row_height + $grid_offset}]
 place_edge $east_pins [expr {$die_right - 0.45}] [expr {$candidate_y - 30.0 - 10.0}] [expr {$cell_top + 40.0}]
 
