@@ -166,8 +166,10 @@ settings_shift3_high), offset, aligned, deferred_reset, reset_core, reset_fabric
      - moderate
      - A deferred booking is cancelled when its deadline, 30,000 beats after its window start, passes without a
        new candidate, and when its ARFCN is disabled.
-     - aligned (a deferred ARFCN that stays silent until its deadline, then six fresh cells all take rings). The
-       cancel on disable is not yet covered by a run.
+     - aligned (a deferred ARFCN that stays silent until its deadline, then six fresh cells all take rings) and
+       candidates (case candidates_cancel, and the deferral cancel phase: a deferred ARFCN is disabled, its
+       deferral leaves RINGS at once, and a fresh booking that opens with one free ring takes it). A disable while
+       the deferred ARFCN's next candidate waits for the scheduler is not covered.
    * - F1
      - The upright candidate RAM at the west end of the middle band stood between the detectors and the
        scheduler, and the cell RAM left a 120 um channel whose logic talked across it. About 600 nets that crossed
@@ -191,16 +193,18 @@ settings_shift3_high), offset, aligned, deferred_reset, reset_core, reset_fabric
      - The cell RAM's 48 capture registers are left to the placer, 39 to 272 um from their pins, 27 of them behind
        a repair buffer, while the specification asked for no logic ahead of them.
      - moderate
-     - The specification now says that the placer may put a repair buffer there. The read path keeps +0.94 ns
-       at global routing.
-     - run 5 sign-off setup and electrical on ``u_cell_ram`` A_DOUT
+     - The placement script puts each of the 48 flops at the end of the row under its pin, next to the macro's
+       pin edge, with no logic ahead of it, and blocks the rest of that column of the channel.
+     - floorplan check (no other cell in the channel) and the scripted-sites check on the routed database (run 8)
    * - F4
      - At the cell RAM's new place a TopMetal1 strap overlaps the ``VDDARRAY!`` pins by 0.9 um only, so each of
        those pins has one via instead of two (48 PDN-0110 warnings), and the comment that the 37.8 um strap
        pitch always reaches the 38.8 um pins is wrong, since a whole 2.2 um strap needs 40 um.
      - minor
-     - No change. Every supply pin has at least one via, which the floorplan check holds.
-     - floorplan check, run 5 IR drop
+     - The TopMetal1 straps are set from the cell RAM's pin edge, a ``VDD`` strap 0.6 um outside it, and the core's
+       Metal5 straps stop 5 um short of the macro, so every ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pin of every
+       macro has at least two vias.
+     - floorplan check, which now requires two vias on every supply pin (run 5's database fails it on 96 pins)
    * - F5
      - The specification still described both 256x48 macros as upright in its power grid section and gave the
        east pins every sixth track, where they take six or seven.

@@ -771,7 +771,7 @@ Clocks and modes
    * - ``core_clk``
      - 7.52 ns
      - 0.23 ns, 0.05 ns
-     - every core flop, the eight SRAMs and the thirteen clock gates
+     - every core flop, the eight SRAMs and the thirteen clock gates with their copies
    * - ``fabric_clk``
      - 15.15 ns
      - 0.45 ns, 0.05 ns
@@ -793,9 +793,15 @@ The design has full scan in eight chains. Chains 0 to 6 are clocked by ``core_cl
 Clock tree and utilization targets
 ----------------------------------
 
-The clock trees are built for the fanout limit of 8. The SRAM clocks are balanced with the registers, and the clock
-gates' outputs get trees of their own. Three figures of the routed layout are the project's own targets, measured
-with the extracted parasitics of the flow, each corner in a timing session of its own.
+The clock trees are built for the fanout limit of 8, with clusters of at most eight sinks and ``sg13g2_buf_16``
+buffers. The SRAM clocks are balanced with the registers. A clock gate's registers can spread over more than a
+millimetre (a detector's bit columns span the core's width), so before the tree is built each gate is split into
+copies that stand beside their registers, one for each group of at most 64 registers within about 150 um. Each copy
+then drives a tree of two levels, and the main tree reaches the copies like any other sink, so it needs no long
+delay chains to match deep gated trees. The copies share the gate's enable and test enable; the RTL keeps one gate.
+In run 5, built without the copies, the gated trees were seven to ten levels deep and the mean insertion delay was
+3.79 ns. Three figures of the routed layout are the project's own targets, measured with the extracted parasitics of
+the flow, each corner in a timing session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -845,9 +851,12 @@ the run table).
    * - die
      - 2,092.32 x 1,394.82 um
 
-The die leaves 34.08 um on the east and west sides and 22.68 um on the north and south sides, which keeps it at
-3:2 and the core on the row and track grid. The plan's estimate of 32,000 cells gave a core of about
-1,600 x 1,065 um. The netlist has about twice as many cells, so every size above is larger in proportion.
+The die leaves 34.08 um on the east and west sides and 22.68 um on the north and south sides, which keeps it at 3:2
+and the core on the row and track grid. The core height is the nearest whole number of rows, so the frozen netlist
+(1,448,056 um\ :sup:`2` of cells and macros, about 350 um\ :sup:`2` more than the 24-lane netlist) keeps this
+outline, at 53.01%, and the die stays within the specification's 2,919,000 um\ :sup:`2`. The plan's estimate of
+32,000 cells gave a core of about 1,600 x 1,065 um. The netlist has about twice as many cells, so every size above
+is larger in proportion.
 
 Macros and channels
 -------------------
@@ -862,13 +871,15 @@ All SRAM pins lie on one long edge of the macro, on Metal2, and the macros block
 - The middle band between the rows is 1,111.90 um high. The two 256x48 macros stand at its east end, flush with
   the east core edge, so that no logic lies beyond them. ``u_cell_ram`` stands upright on the south rows' pin
   channel in orientation R270, with its pins facing west toward the decoder and the registers. ``u_cand_ram`` lies
-  60 um under the north rows' pin channel in orientation R0, with its pins facing south. The strip above it takes
+  60 um under the north rows' pin channel in orientation R0, with its pins facing south. Its pin edge lies 2.98 um
+  above a row boundary, so that the row below keeps its cells' well 2.37 um from the macro's (NW.b1, 1.8 um), and its top edge
+  0.80 um above the next boundary, clear of that row's Metal1 rail. The strip above it takes
   the hold delay cells and writer of ``u_ring2``. The registers, the packet port and the east pins lie between the
   two macros. The west end of the band is open, so the candidate, stream and job nets from the west band run
   straight into the middle band.
 - A channel of at least 30 um in front of every macro's pin edge is kept free of standard cells, except for the
-  capture registers. Those of the rings and of ``u_cand_ram`` sit in the two rows next to the macro under the pin
-  that drives them. Those of ``u_cell_ram`` stand in a column at the ends of the rows next to its pin edge, each in
+  capture registers. Those of the rings and of ``u_cand_ram`` sit under the pin that drives them, in two rows
+  past one empty row next to the macro. Those of ``u_cell_ram`` stand in a column at the ends of the rows next to its pin edge, each in
   the row under its pin.
 
 The detectors are stacked in ARFCN order in the west band, ARFCN 0 at the north, each beside its ``chan_data``
@@ -992,14 +1003,137 @@ Power grid
 ----------
 
 The grid uses Metal1 rails along the cell rows, Metal5 straps running east to west and TopMetal1 straps running
-north to south. The TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip. The rings'
-Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north to south and are crossed by Metal5 straps every
-15 um, and so are those of the lying candidate RAM. The upright cell RAM has those pins running east to west, so
-they are joined by the core's TopMetal1 straps with stacked vias. Its shortest ``VDD!`` pins reach 38.83 um in from
-the pin edge, 1 um more than the strap pitch of each net, so the straps are set from that edge: a ``VDD`` strap
-stands 0.6 um outside it and the next one ends 0.57 um beyond the pins' ends, and the core's Metal5 straps stop
-5 um short of the macro. Every supply pin of every macro then has at least two vias. The static IR drop is within
-3% per rail, fed at the TopMetal1 pins.
+north to south. The TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip. The rings' Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north to south and are crossed by Metal5 straps every 15 um, and
+so are those of the lying candidate RAM. The upright cell RAM has those pins running east to west, so they are
+joined by the core's TopMetal1 straps with stacked vias. Its shortest ``VDD!`` pins reach 38.83 um in from the pin
+edge, 1 um more than the strap pitch of each net, so the straps are set from that edge: a ``VDD`` strap stands 0.6
+um outside it and the next one ends 0.57 um beyond the pins' ends, and the core's Metal5 straps stop at least 5 um
+short of the macro. Every supply pin of every macro then has at least two vias. The static IR drop is within 3% per
+rail, fed at the TopMetal1 pins.
+
+Verification
+============
+
+The testbench ``chlorite_cse_tb`` drives every port of the block and checks its outputs against this
+specification and against the cases of the reference model (``tests/cases``). A Basic VCI protocol checker
+watches the packet port in every run. Each run prints ``BENCH PASS`` at its end when no check failed, and
+``BENCH FAIL`` with the failing check, or a watchdog message, otherwise. The checker reports a violation with
+``$error``. The runs are the entries of the bench in the design description, one ``+test`` name each, and
+together they must take less than 40 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - workload
+     - Case workload, with the cells and the candidate log compared with the model, and the RESOLVE figure
+   * - hypotheses
+     - An SCH at every hypothesis 0 to 63 with the peak h of each cell compared, ``pkt_rspack`` given 70% of the
+       time
+   * - settings
+     - Four cases at the corners of the allowed DETECT ranges at shifts 0 and 3, with 10% gaps in the stream
+   * - offset
+     - A core reset in scan mode, then a 3 kHz coarse error with the peak far from the start of its pass
+   * - aligned
+     - Eight aligned ARFCNs with deferrals, and a deferral that ends at its deadline
+   * - deferred_reset
+     - A core reset with a deferred booking, then six fresh cells
+   * - resolve_reset
+     - Core resets spread over a resolution, each giving the cells and RESOLVE of a reset with no job running
+   * - reset_core
+     - A power-on reset with ``core_rst_n`` at the minimum length, then core resets at the minimum length in every
+       core cycle of a READ and of a WRITE with the stream running, and 80 core resets across a long READ with
+       three writes behind it
+   * - reset_fabric
+     - The same power-on reset and sweep with ``fabric_rst_n``
+   * - reset_both
+     - The same with both pins, then 24 pulses of both resets at random times with requests in flight
+   * - port
+     - Register map, status codes, back-to-back packets, eight ``pkt_rspack`` patterns, cell reads held back,
+       and fabric resets that cut a CELL_READ
+   * - candidates
+     - Cases candidates_close, candidates_cancel, candidates_restart and candidates_zero, then the deferral
+       cancel phase below
+
+In the deferral cancel phase the testbench makes its own stream, a tone of 296 beats on chosen ARFCNs and noise
+elsewhere. ARFCNs 0 to 5 open their windows together and take the six rings, and ARFCN 6 opens about 40 beats later
+and is deferred. The host disables ARFCN 6 and enables it again. RINGS must show its booking and deferral gone after
+the disable and still gone after the enable, and FCCH_COUNT must count no further deferral. ARFCN 7 opens its
+window when exactly one ring is free, which RINGS must show just before. Its fresh booking can take that ring only
+if D has fallen to 0, so RINGS must then show six rings busy and no deferral. The next candidate of ARFCN 6 must
+be booked without a deferral, and CELL_COUNT must count seven results, one for each capture.
+
+Requirements and checks
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Requirement
+     - Runs
+     - Checks
+   * - ``core_rst_n`` alone in mid-traffic
+     - reset_core, deferred_reset, resolve_reset, and between the cases of settings and candidates
+     - ``chan_ready`` and ``irq`` 0 from the first core edge of the reset and ``chan_ready`` 0 until the third edge
+       after it, ``pkt_cmdack`` 0 from the fifth fabric edge, a cut packet answered RESET, a READ under the reset
+       returning the values from before or after it, registers, counters and bookings at their reset values, and
+       cells and RESOLVE after a reset during a resolution equal to those after a reset with no job running
+   * - ``fabric_rst_n`` alone in mid-traffic
+     - reset_fabric, port
+     - ``pkt_cmdack``, ``pkt_rspval``, ``pkt_rspeop`` and ``pkt_rspdata`` 0 from the first fabric edge of the
+       reset, no response to a request that it cuts, a WRITE either whole or without effect, registers kept,
+       stream beats taken during the reset, and the cells of a cut CELL_READ still queued
+   * - An access in the first cycle after each reset ends
+     - reset_core, reset_fabric, reset_both
+     - The first access, a READ or a WRITE of DETECT and IRQ_ENABLE, is queued when the last pin rises and must
+       be answered OK with the expected values. Each sweep counts the first accesses whose first word is
+       presented in the first fabric cycle after the release, and fails when there are none.
+   * - Resets at the minimum length, alone and together, from a random state and in each cycle of a transfer
+       between the clocks
+     - reset_core, reset_fabric, reset_both
+     - ``core_rst_n`` lasts 127.84 ns and ``fabric_rst_n`` 121.2 ns. The power-on reset of each run holds its
+       pin, or both, for exactly that length from the flops' start state, which is zero in the bench check, all
+       ones in the mutant runs and random in gate-level simulation. Each trial of a sweep starts one core period
+       later in the transfer than the one before, with a random part and after a random wait, over twice the
+       transfer's span plus eight trials. The outcome checks are those of the rows above.
+   * - Fields held until acknowledged
+     - every run, with ``pkt_rspack`` withheld in hypotheses, aligned, port and the reset runs
+     - Protocol checker: no change of a request or response word before its acknowledge
+   * - No gaps inside a packet
+     - every run
+     - Protocol checker: no cycle without valid between two words of a packet
+   * - Length as declared
+     - every run
+     - Protocol checker: the request length from its header, except for the packets of port that are sent with
+       a wrong length on purpose, and the response length from the table of operations. The testbench also
+       checks the length of every response that it collects.
+   * - One response per request
+     - every run
+     - Protocol checker: no response without a request. Testbench: no response word while no request waits, a
+       response within 20,000 fabric cycles, and every request answered at the end of the run
+   * - Valid cleared within eight cycles of reset
+     - every run
+     - Protocol checker: ``pkt_cmdack`` and ``pkt_rspval`` 0 at the eighth cycle of ``fabric_rst_n``. The
+       testbench holds the stricter rule of the interface, all four outputs 0 from the first fabric edge. A
+       reset that is already asserted in the start state acts only at its first edge in simulation, so the
+       power-on reset is judged from its second edge.
+
+The scan mode reset of the offset run must release the core at once, so ``chan_ready`` must be 1 at the second
+core edge after ``core_rst_n`` rises. The case then runs with ``scan_mode`` at 0, because the test enable also
+keeps the decoder's step gate open, and that gate is the only enable of the trellis registers. With
+``scan_mode`` held at 1 the offset case gives eight parity failures instead of its eight cells, and with the
+decoder's two test enables tied to 0 in a copy of the RTL it gives the eight cells.
+
+Not covered
+-----------
+
+No run checks a test enable of a clock gate, the function of the block with ``scan_mode`` at 1, a fabric reset
+right after the acknowledge of a CELL_READ's last word (design review, row S3), or a disable while the deferred
+ARFCN's next candidate waits for the scheduler. Every run uses one fabric clock phase, that of seed 1.
 
 Reference documents
 ===================

@@ -58,6 +58,7 @@ module chlorite_cse_tb;
   localparam int           WINDOW_BEATS = 512;
   localparam int           HYPOTHESES = 64;
   localparam int           BINS = 8;
+  localparam int           TONE_BEATS = 296;
 
   // ports
   logic         core_clk = 1'b0;
@@ -236,6 +237,9 @@ module chlorite_cse_tb;
   // stream state
   logic [127:0] stream_memory [0:STREAM_DEPTH-1];
   logic         stream_generated = 1'b0;
+  logic         stream_directed = 1'b0;
+  int           tone_first [0:7];
+  int           tone_second [0:7];
   int           stream_limit = 0;
   int           stream_next = 0;
   int           reset_line = 0;
@@ -349,6 +353,9 @@ module chlorite_cse_tb;
 
   // control outputs
   int chan_ready_reported = -1;
+  int scan_releases = 0;
+  int core_power_edges = 0;
+  int fabric_power_edges = 0;
   int core_release_edges = 3;
   int offer_cycles = 0;
   int offer_starts = 0;
@@ -361,18 +368,30 @@ module chlorite_cse_tb;
     if (outputs_checked && (^{chan_ready, irq}) === 1'bx) begin
       fail($sformatf("core control output unknown: chan_ready %b irq %b", chan_ready, irq));
     end
+    // a reset that is already asserted in the flops' start state acts only at the first edge in simulation,
+    // so the power-on reset is judged from its second edge
     if (!core_rst_n && core_reset_edge_time != $realtime && (chan_ready !== 1'b0 || irq !== 1'b0)
-        && chan_ready_reported != core_reset_count) begin
+        && chan_ready_reported != core_reset_count && (core_reset_count > 0 || core_power_edges > 0)) begin
       chan_ready_reported = core_reset_count;
       fail($sformatf("chan_ready %b irq %b %0.2f ns after core_rst_n asserted", chan_ready, irq,
                      $realtime - core_reset_edge_time));
     end
+    if (!core_rst_n && core_reset_count == 0) begin
+      core_power_edges = core_power_edges + 1;
+    end
 
-    // chan_ready rises at the third edge after the release at the earliest
+    // chan_ready rises at the third edge after the release at the earliest, and at the second in scan mode,
+    // where the pin releases the core at once
     if (core_rst_n && core_reset_edge_time != $realtime && core_release_edges < 3) begin
       core_release_edges = core_release_edges + 1;
-      if (chan_ready !== 1'b0 && outputs_checked) begin
+      if (chan_ready !== 1'b0 && outputs_checked && !(scan_mode && core_release_edges > 1)) begin
         fail($sformatf("chan_ready high at the core edge %0d after core_rst_n rose", core_release_edges));
+      end
+      if (scan_mode && core_release_edges == 2 && outputs_checked) begin
+        scan_releases = scan_releases + 1;
+        if (chan_ready !== 1'b1) begin
+          fail("scan mode: chan_ready low at the second core edge after core_rst_n rose");
+        end
       end
     end else if (!core_rst_n) begin
       core_release_edges = 0;
@@ -395,10 +414,13 @@ module chlorite_cse_tb;
     end
     if (!fabric_rst_n && fabric_reset_edge_time != $realtime
         && (pkt_cmdack !== 1'b0 || pkt_rspval !== 1'b0 || pkt_rspeop !== 1'b0 || pkt_rspdata !== 32'd0)
-        && fabric_reported != fabric_reset_count) begin
+        && fabric_reported != fabric_reset_count && (fabric_reset_count > 0 || fabric_power_edges > 0)) begin
       fabric_reported = fabric_reset_count;
       fail($sformatf("pkt_cmdack %b pkt_rspval %b pkt_rspeop %b pkt_rspdata %h %0.2f ns after fabric_rst_n asserted",
                      pkt_cmdack, pkt_rspval, pkt_rspeop, pkt_rspdata, $realtime - fabric_reset_edge_time));
+    end
+    if (!fabric_rst_n && fabric_reset_count == 0) begin
+      fabric_power_edges = fabric_power_edges + 1;
     end
     if (!core_rst_n && core_reset_edge_time != $realtime) begin
       core_reset_fabric_edges = core_reset_fabric_edges + 1;
@@ -446,6 +468,28 @@ module chlorite_cse_tb;
     for (int arfcn = 0; arfcn < 8; arfcn++) begin
       position = (index + arfcn * 157) % 1400;
       if (position < 320) begin
+        beat[16 * arfcn +: 8] = tone_cosine(index % 8);
+        beat[16 * arfcn + 8 +: 8] = tone_cosine((index + 6) % 8);
+      end else begin
+        noise = mix(index, arfcn);
+        beat[16 * arfcn +: 8] = {noise[7], noise[7], noise[5:0]};
+        beat[16 * arfcn + 8 +: 8] = {noise[15], noise[15], noise[13:8]};
+      end
+    end
+    return beat;
+  endfunction
+
+  // tones at chosen lines, noise elsewhere
+  function automatic logic [127:0] directed_beat(input int index);
+    logic [127:0] beat;
+    logic [31:0]  noise;
+    logic         tone;
+
+    beat = 128'd0;
+    for (int arfcn = 0; arfcn < 8; arfcn++) begin
+      tone = (tone_first[arfcn] >= 0 && index >= tone_first[arfcn] && index < tone_first[arfcn] + TONE_BEATS)
+             || (tone_second[arfcn] >= 0 && index >= tone_second[arfcn] && index < tone_second[arfcn] + TONE_BEATS);
+      if (tone) begin
         beat[16 * arfcn +: 8] = tone_cosine(index % 8);
         beat[16 * arfcn + 8 +: 8] = tone_cosine((index + 6) % 8);
       end else begin
@@ -513,6 +557,8 @@ module chlorite_cse_tb;
       chan_valid <= 1'b1;
       if (stream_generated) begin
         chan_data <= generated_beat(stream_next);
+      end else if (stream_directed) begin
+        chan_data <= directed_beat(stream_next);
       end else begin
         chan_data <= stream_memory[stream_next];
       end
@@ -1792,6 +1838,131 @@ module chlorite_cse_tb;
     end
   endtask
 
+  // deferral cancelled by a disable
+  // ARFCNs 0 to 5 take the six rings, ARFCN 6 opens a little later and is deferred, and ARFCN 7 opens when one ring
+  // is free again, which its fresh booking may take only once the cancel has lowered D to 0
+  task automatic stream_to(input int line);
+    stream_limit = line;
+    while (stream_next < line) begin
+      @(negedge fabric_clk);
+    end
+    repeat (WRITE_QUIET) @(negedge fabric_clk);
+  endtask
+
+  task automatic expect_rings(input string step, input int busy, input logic [7:0] booked, input logic [7:0] deferred);
+    logic [31:0] rings;
+
+    read_register(REG_RINGS, rings);
+    $display("deferral cancel, %s: RINGS %h before stream line %0d", step, rings, stream_next);
+    if ((busy >= 0 && $countones(rings[5:0]) != busy) || rings[23:16] !== booked || rings[15:8] !== deferred) begin
+      fail($sformatf("deferral cancel, %s: RINGS %h, expected %0d rings busy, booked %h, deferred %h", step, rings,
+                     busy, booked, deferred));
+    end
+  endtask
+
+  task automatic expect_fcch_count(input string step, input int candidates, input int deferrals);
+    logic [31:0] value;
+
+    read_register(REG_FCCH_COUNT, value);
+    if (value[15:0] != candidates || value[31:16] != deferrals) begin
+      fail($sformatf("deferral cancel, %s: FCCH_COUNT %h, expected %0d candidates and %0d deferrals", step, value,
+                     candidates, deferrals));
+    end
+  endtask
+
+  task automatic run_deferral_cancel();
+    logic [47:0] entry;
+    logic [31:0] value;
+    int          window [0:7];
+    logic [7:0]  seen;
+    int          index;
+    int          last_open;
+    int          polls;
+
+    case_name = "deferral_cancel";
+    for (int a = 0; a < 8; a++) begin
+      tone_first[a] = 200;
+      tone_second[a] = -1;
+    end
+    tone_first[6] = 240;
+    tone_first[7] = 1200;
+    stream_generated = 1'b0;
+    stream_directed = 1'b1;
+    stream_next = 0;
+    stream_limit = 0;
+    reset_line = 0;
+    watchdog_limit = $realtime + 3.0e6;
+    write_register(REG_ENABLE, 32'hFF);
+
+    // window starts from the log
+    stream_to(1200 + TONE_BEATS + 64);
+    expect_fcch_count("after the tones", 8, 0);
+    seen = 8'd0;
+    for (int i = 0; i < 8; i++) begin
+      window[i] = 0;
+    end
+    for (int first = 0; first < 8; first = first + 4) begin
+      stage_word[0] = header_word(OP_CAND_READ, 4, first[15:0]);
+      transact(1, STATUS_OK, 1'b0, index);
+      for (int i = 0; i < 4; i++) begin
+        entry = answer_record(index, 1 + 2 * i);
+        window[entry[47:45]] = int'(entry[28:13]) + WINDOW_LEAD;
+        seen[entry[47:45]] = 1'b1;
+      end
+    end
+    last_open = 0;
+    for (int a = 0; a < 6; a++) begin
+      last_open = (window[a] > last_open) ? window[a] : last_open;
+    end
+    $display("deferral cancel: windows %0d %0d %0d %0d %0d %0d, ARFCN 6 %0d, ARFCN 7 %0d", window[0], window[1],
+             window[2], window[3], window[4], window[5], window[6], window[7]);
+    if (seen !== 8'hFF || window[6] <= last_open || window[7] <= window[6] + WINDOW_BEATS) begin
+      fail($sformatf("deferral cancel: log entries 0 to 7 cover ARFCNs %b, ARFCN 6 opens at %0d after %0d", seen,
+                     window[6], last_open));
+      finish_run();
+    end
+
+    // cancel at once, and no revival on the enable
+    stream_to(window[6] + 64);
+    expect_rings("ARFCN 6 deferred", 6, 8'hC0, 8'h40);
+    expect_fcch_count("ARFCN 6 deferred", 8, 1);
+    write_register(REG_ENABLE, 32'hBF);
+    expect_rings("ARFCN 6 disabled", 6, 8'h80, 8'h00);
+    write_register(REG_ENABLE, 32'hFF);
+    expect_rings("ARFCN 6 enabled again", 6, 8'h80, 8'h00);
+    expect_fcch_count("ARFCN 6 cancelled", 8, 1);
+
+    // one ring free when ARFCN 7 opens
+    tone_second[6] = window[7] + 40;
+    stream_to(window[7] - 16);
+    expect_rings("before ARFCN 7 opens", 5, 8'h80, 8'h00);
+    stream_to(window[7] + 24);
+    expect_rings("ARFCN 7 opened", 6, 8'h00, 8'h00);
+    expect_fcch_count("ARFCN 7 opened", 8, 1);
+
+    // the next candidate of ARFCN 6 is booked fresh
+    stream_to(window[7] + 40 + TONE_BEATS + 64);
+    expect_rings("ARFCN 6 booked again", -1, 8'h40, 8'h00);
+    expect_fcch_count("ARFCN 6 booked again", 9, 1);
+
+    // ARFCN 7's capture ends, then every job
+    stream_to(window[7] + WINDOW_BEATS + 64);
+    polls = 0;
+    value = 32'h3F;
+    while (value[5:0] != 6'd0 && polls < 400) begin
+      repeat (150) @(negedge fabric_clk);
+      read_register(REG_RINGS, value);
+      polls = polls + 1;
+    end
+    read_register(REG_CELL_COUNT, value);
+    $display("deferral cancel: CELL_COUNT %h after the rings are free", value);
+    if (value[15:0] + value[31:16] != 7) begin
+      fail($sformatf("deferral cancel: CELL_COUNT %h, expected 7 resolutions (ARFCNs 0 to 5 and 7)", value));
+    end
+    expect_fcch_count("at the end", 9, 1);
+    stream_directed = 1'b0;
+  endtask
+
   // scenarios in turn, each from a core reset
   string case_list [$];
 
@@ -1815,6 +1986,8 @@ module chlorite_cse_tb;
   int          trial_serial = 0;
   int          first_index = 0;
   logic        first_queued = 1'b0;
+  int          release_cycle = 0;
+  int          first_cycle_accesses = 0;
   int          trials_run = 0;
 
   function automatic string access_name(input logic write);
@@ -1937,6 +2110,7 @@ module chlorite_cse_tb;
         @(posedge fabric_clk);
         #(offset);
         pulse_resets(core_hit, fabric_hit);
+        release_cycle = fabric_cycle;
         queue_first_access(write_first, first_detect, first_irq);
       end
     join_none
@@ -1945,6 +2119,9 @@ module chlorite_cse_tb;
     wait_answer(first_index);
     trial_status = answer_status(trial_index);
     first_status = answer_status(first_index);
+    if (request_start_cycle[first_index % REQUEST_SLOTS] == release_cycle + 1) begin
+      first_cycle_accesses = first_cycle_accesses + 1;
+    end
 
     if (snapshot_send_index > trial_index) begin
       words_before = trial_length;
@@ -2133,6 +2310,12 @@ module chlorite_cse_tb;
           reset_trial(which, kind[0], offset, (k + repetition) % 2 == 1);
         end
       end
+    end
+    $display("%s sweep: %0d of %0d first accesses presented in the first fabric cycle after the release",
+             reset_name(which), first_cycle_accesses, trials_run);
+    if (first_cycle_accesses == 0) begin
+      fail($sformatf("%s sweep: no first access presented in the first fabric cycle after the release",
+                     reset_name(which)));
     end
     if (which == RESET_CORE) begin
       for (int k = 0; k < 80; k++) begin
@@ -2798,19 +2981,40 @@ module chlorite_cse_tb;
              seed, core_period, fabric_period, fabric_phase, core_reset_length, fabric_reset_length);
 
     // power-on reset
+    // the reset runs hold their own pin, or both, for exactly the minimum length from the flops' start state
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     core_reset_edge_time = $realtime;
     fabric_reset_edge_time = $realtime;
-    #(20.0 * fabric_period);
-    if (seed % 2 == 0) begin
+    if (test_name == "reset_core") begin
+      outputs_checked = 1'b1;
+      #(core_reset_length);
       release_core();
-      #(random_between(0.0, 3.0 * fabric_period));
+      #(20.0 * fabric_period - core_reset_length);
       release_fabric();
+    end else if (test_name == "reset_fabric") begin
+      outputs_checked = 1'b1;
+      #(fabric_reset_length);
+      release_fabric();
+      #(20.0 * fabric_period - fabric_reset_length);
+      release_core();
+    end else if (test_name == "reset_both") begin
+      outputs_checked = 1'b1;
+      #(fabric_reset_length);
+      release_fabric();
+      #(core_reset_length - fabric_reset_length);
+      release_core();
     end else begin
-      release_fabric();
-      #(random_between(0.0, 3.0 * fabric_period));
-      release_core();
+      #(20.0 * fabric_period);
+      if (seed % 2 == 0) begin
+        release_core();
+        #(random_between(0.0, 3.0 * fabric_period));
+        release_fabric();
+      end else begin
+        release_fabric();
+        #(random_between(0.0, 3.0 * fabric_period));
+        release_core();
+      end
     end
     @(negedge fabric_clk);
     outputs_checked = 1'b1;
@@ -2846,7 +3050,26 @@ module chlorite_cse_tb;
     end else begin
       fail($sformatf("unknown test '%s'", test_name));
     end
+    // the scan mode reset bypasses the synchronizers; the case after it runs in functional mode, because the
+    // test enable also opens the decoder's step gate, which is its trellis registers' only enable
+    if (test_name == "offset") begin
+      @(negedge fabric_clk);
+      scan_mode = 1'b1;
+      pulse_resets(1'b1, 1'b0);
+      repeat (4) @(negedge fabric_clk);
+      scan_mode = 1'b0;
+      if (scan_releases != 1) begin
+        fail($sformatf("scan mode: %0d core releases checked, expected 1", scan_releases));
+      end
+      repeat (10) @(negedge fabric_clk);
+    end
     run_case_list();
+    if (test_name == "candidates") begin
+      @(negedge fabric_clk);
+      pulse_resets(1'b1, 1'b0);
+      repeat (10) @(negedge fabric_clk);
+      run_deferral_cancel();
+    end
 
     wait_idle();
     repeat (20) @(negedge fabric_clk);
