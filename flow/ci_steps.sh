@@ -20,9 +20,9 @@ step() {
   cat "build/ci/$name.result"
 }
 
-# the flow and the checks of the sources run side by side, on 8 and 7 cores
-step place make --no-print-directory place FLOW_CORES=8 &
-step bench signoff run signoff/chlorite_cse.toml -j 7 --only lock,design,bench,mutants,coverage --out build/signoff/bench &
+# the flow and the checks of the sources run side by side, on 4 and 11 cores: the mutant runs take longest
+step place make --no-print-directory place FLOW_CORES=4 &
+step bench signoff run signoff/chlorite_cse.toml -j 11 --only lock,design,bench,mutants,coverage --out build/signoff/bench &
 wait
 step lanes bash checks/lanes_check.sh
 step early signoff run signoff/chlorite_cse.toml -j 8 --early build/flow/results/ihp-sg13g2/chlorite_cse/base/3_place.odb --out build/signoff/early
