@@ -1,7 +1,7 @@
 # worst setup paths of a stage's database, each put in one class by its largest loss:
 #   sram      the launch is an SRAM's clock-to-output
 #   skew      the capture clock arrives over 0.2 ns before the launch clock, as the path end's clock skew says
-#   detour    a net of the path is routed (or globally routed) over twice its half-perimeter and costs over 0.3 ns
+#   detour    a net of the path is globally routed over twice its half-perimeter and costs over 0.3 ns
 #   depth     none of these: the logic itself
 # Run in openroad with STAGE_DB, STAGE_SPEF (empty for an estimate), STAGE_GUIDES (for the global-route estimate)
 # and PATHS_OUT.
@@ -20,7 +20,7 @@ if {$::env(STAGE_SPEF) ne ""} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# routed length of a net from its wires, or from its global-route guides, against its half-perimeter
+# length of a net's global-route guides, which the routed database keeps, against its half-perimeter
 proc net_lengths {net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set xs {}
@@ -41,15 +41,10 @@ proc net_lengths {net} {
     return {0 0}
   }
   set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  set wire [$net getWire]
   set routed 0.0
-  if {$wire ne "NULL"} {
-    set routed [expr {[$wire getLength] / double($dbu)}]
-  } else {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set routed [expr {$routed + max([$box dx], [$box dy]) / double($dbu)}]
-    }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set routed [expr {$routed + max([$box dx], [$box dy]) / double($dbu)}]
   }
   return [list $hpwl $routed]
 }
