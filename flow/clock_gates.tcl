@@ -71,5 +71,56 @@ foreach gate $gates {
     incr index
   }
 }
-global_connect
 puts "clock_gates: [llength $gates] gates, $copies copies beside their registers"
+
+# The copies' enables and test enables now reach up to 549 pins. The SDC holds the test enable (scan_mode) constant,
+# so no repair step buffers its net. Each such net gets a tree of buffers here, level by level, eight loads to a
+# buffer, grouped by location.
+proc buffer_tree {net prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set level 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      return
+    }
+    set index 0
+    foreach group [split_sinks $loads 8 1e12] {
+      set buffer [odb::dbInst_create $block $master "${prefix}_${level}_$index"]
+      set output [odb::dbNet_create $block "${prefix}_net_${level}_$index"]
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      set xs [lmap load $group {lindex $load 1}]
+      set ys [lmap load $group {lindex $load 2}]
+      $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+        [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    incr level
+  }
+}
+set enables [dict create]
+foreach gate $gates {
+  foreach pin {GATE SCE} {
+    dict set enables [[$gate findITerm $pin] getNet] 1
+  }
+}
+set index 0
+foreach net [dict keys $enables] {
+  buffer_tree $net gate_enable_buffer_$index
+  incr index
+}
+global_connect
+puts "clock_gates: [dict size $enables] enable nets buffered"

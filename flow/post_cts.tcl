@@ -5,24 +5,29 @@ foreach box $::lifted_blockages {
 puts "post_cts: [llength $::lifted_blockages] hard blockages restored"
 
 # The tree builder joins an isolated register to the nearest node of its H-tree, up to 400 um away, where the clock
-# slew at the typical corner reached 500 ps. Such a register gets a buffer of its own beside it.
+# slew at the typical corner reached 500 ps. Such a register gets a buffer of its own, halfway along that wire. The
+# SRAMs' clocks are balanced by the tree builder itself and stay as they are.
 set far_registers 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach pin [all_registers -clock_pins] {
-  set net [get_nets -of_objects $pin]
-  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
   if {[llength $driver] != 1} {
     continue
   }
-  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  lassign [$iterm getAvgXY] found x y
   if {abs($x - $driver_x) + abs($y - $driver_y) > 100 * $dbu} {
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+      -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
       -buffer_name clkbuf_far_$far_registers -net_name clknet_far_$far_registers
     incr far_registers
   }
 }
-puts "post_cts: $far_registers registers over 100 um from their clock driver, each with a buffer beside it"
+puts "post_cts: $far_registers registers over 100 um from their clock driver, each with a buffer halfway"
 
 # port budgets count from the built tree's mean arrival, so the constraints are read again before timing repair
 set ::clock_tree_built 1
