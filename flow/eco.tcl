@@ -40,7 +40,32 @@ set pins_before [net_pins]
 # repair on the extracted parasitics; new and changed nets are estimated from placement
 remove_fillers
 global_route -start_incremental
+
+# Antenna diodes count as loads in the design repair but not at sign-off, so a net that its diodes take over the
+# fanout limit of 8 was split by weak buffers on its critical path (0.44 ns lost in run 8's first round). Such nets
+# are held out of the design repair.
+set diode_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      }
+    }
+  }
+  if {$diodes > 0 && $loads > 8 && $loads - $diodes <= 8 && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend diode_nets $net
+  }
+}
 repair_design_helper
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
+puts "eco: [llength $diode_nets] nets over the fanout limit by their antenna diodes alone, left out of the design repair"
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 # hold buffers go only where setup keeps 0.2 ns, since in an earlier build they sat on paths that clock skew had
 # shortened and took the setup slack of the critical ones
