@@ -51,8 +51,8 @@ check-lanes:
 ci:
 	bash flow/ci_steps.sh
 
-picture: place
-	PICTURE_DB=$(FLOW_RESULTS)/3_place.odb PICTURE_PNG=build/layout.png QT_QPA_PLATFORM=offscreen \
+picture: $(FINAL_STAMP)
+	PICTURE_DB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=build/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash flow/picture.tcl
 	convert build/layout.png -colorspace Gray -colors 16 -depth 4 runs/layout.png
 
