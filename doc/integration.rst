@@ -8,9 +8,9 @@ pins on Metal3 on its west and east edges and its supply pins on TopMetal1. The 
 pins from its own TopMetal2 grid, drives its clocks and times it from the views below. The function behind the
 pins is given in the specification and the interface specification.
 
-Every figure in this manual was measured on the database of run 5 (the flow of commit fd16eeb, recorded in the
-run table as "Both 256x48 macros at the east edge"). That database is not the signed-off one, so each figure is
-to be measured again on the final database, and the views are built again from it with the same commands.
+The figures in this manual come from run 8, the final layout, whose views were committed in commit 24ff048. They
+were read from those views, from the clock figures of the same views build and from run 8's final database with
+its extracted parasitics. The supply's drop and power are the exception and are still run 5's (section Supply).
 
 Views
 =====
@@ -18,7 +18,8 @@ Views
 ``make views`` builds every view from the final database of the flow into the flow's work folder (``views/``
 under it), and ``make update-views`` copies the small text views into ``views/`` of the repository, where they
 are committed. The GDS, the netlists and the parasitics stay build products. ``make views`` also writes
-``manifest.txt`` beside them, with the cell name, the outline and the SHA-256 of the database and of each view.
+``manifest.txt`` beside them, with the cell name, the outline and the SHA-256 of the database and of each view,
+and a file of clock figures for each corner (section Clocks).
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +53,9 @@ are committed. The GDS, the netlists and the parasitics stay build products. ``m
      - ``chlorite_cse_slow_1p08V_125C.spef`` (RC 11% above nominal), ``chlorite_cse_fast_1p32V_m40C.spef``
        (11% below)
      - no
+   * - Clock figures
+     - ``chlorite_cse_clocks_slow_1p08V_125C.txt``, ``chlorite_cse_clocks_fast_1p32V_m40C.txt``
+     - no
 
 The fast corner's standard cells are characterized at -40 C and its SRAMs at -55 C. Both are read together, and
 the Liberty view carries the standard cells' conditions.
@@ -63,10 +67,12 @@ pin order file must be at its place in the database, and the flow's pin placemen
 where a reordered copy of the file puts them. OpenSTA reads each Liberty file alone, with no warning, and its
 pins, directions, area, supply pins and nominal conditions must agree with the database. Its clock-to-output
 at every output, rising and falling, at a load of 10 fF, must lie within 1% or 5 ps (whichever is larger) of
-the path on the database with that corner's parasitics and no derates. On the views of run 5 the check passed,
-the worst difference being 1.2 ps at the slow corner and 1.0 ps at the fast one. ``make check-views-bad`` moves
-``irq`` by one track in a copy of the LEF and of the pin order file, delays its rising clock-to-output in a copy
-of the fast Liberty by 50 ps, and removes the slow Liberty from another copy, and it sees the check fail on each.
+the path on the database with that corner's parasitics and no derates. On the views of commit 24ff048 against
+run 8's database the check passed, with 45 outputs (180 edges) compared at each corner and a worst difference of
+0.8 ps at the slow corner (``scan_out[7]`` falling) and 0.7 ps at the fast one (``pkt_cmdack`` falling).
+``make check-views-bad`` moves ``irq`` by one track in a copy of the LEF and of the pin order file, delays its
+rising clock-to-output in a copy of the fast Liberty by 50 ps, and removes the slow Liberty from another copy,
+and it passes only if the check fails on each.
 
 Outline and orientation
 =======================
@@ -76,15 +82,15 @@ Outline and orientation
    :widths: 50 50
 
    * - Item
-     - Run 5
+     - Run 8 (commit 24ff048)
    * - Outline (LEF ``SIZE``, origin at the lower left corner)
-     - 2,098.08 x 1,398.60 um
+     - 2,092.32 x 1,394.82 um
    * - Area (Liberty ``area``)
-     - 2,934,374.7 um\ :sup:`2`
+     - 2,918,409.8 um\ :sup:`2`
    * - Core, from the lower left corner
-     - (34.08, 22.68) to (2,064.00, 1,375.92) um
+     - (34.08, 22.68) to (2,058.24, 1,372.14) um, 2,024.16 x 1,349.46 um
    * - Metal of the block other than signal pins and their wires
-     - y from 22.05 to 1,376.55 um, on Metal1 to TopMetal1
+     - y from 22.05 to 1,372.77 um, on Metal1 to TopMetal1
    * - TopMetal2
      - none
 
@@ -94,22 +100,22 @@ The wires from the pins run on Metal2 to Metal5 up to the west and east edges. A
 vertical axis (MY or R180) swaps the west and east pins, so the stream and the packet port change sides.
 
 The SRAMs of the block stand along its north and south core edges and at its east end, and the block's outline
-contains them. The specification (section Macros and channels) gives their places.
+contains them. The specification (section Macros and channels) gives their places. Of the two 256x48 SRAMs, the
+upright cell RAM reaches up to y = 767.94 um and the lying candidate RAM starts at y = 1,042.48 um, both flush
+with the east core edge.
 
 Signal pins
 ===========
 
 Every signal pin is a 0.90 x 0.30 um rectangle on Metal3 that touches the die edge, centred on a Metal3 track.
-The west edge holds 148 pins from y = 1,371.30 um down to 27.30 um, 8.82 to 9.24 um apart, and the east edge
-98 pins from y = 1,215.90 um down to 961.38 um, 2.52 to 2.94 um apart, between the two 256x48 SRAMs. The order
-along each edge is the one given in the specification (section Pins), and the table at the end of this manual
-gives every pin's place. The pin script of the current commit puts the east pins lower, because the candidate
-RAM moved after run 5: on run 5's outline it places them from y = 1,004.64 um down to 808.92 um, so the east
-pins of the final database will differ from this table.
+The west edge holds 148 pins from y = 1,367.52 um down to 27.30 um, 8.82 to 9.24 um apart. The east edge holds
+98 pins from y = 1,001.28 um down to 808.92 um, 1.68 to 2.10 um apart (four or five Metal3 tracks), between the
+two 256x48 SRAMs. The order along each edge is the one given in the specification (section Pins), and the table
+at the end of this manual gives every pin's place.
 
 The pin order file lists one pin a line, from north to south on each edge::
 
-   chan_valid west Metal3 0.450 1371.300 0.900 0.300
+   chan_valid west Metal3 0.450 1367.520 0.900 0.300
 
 with the pin's name, edge, layer, centre (x and y, um) and size (width and height, um). When ``PIN_ORDER_FILE``
 names such a file in the floorplan stage's environment, the flow's pin placement script places every pin as the
@@ -117,9 +123,11 @@ file says. The flow's stamps do not follow that file, so the floorplan stage mus
 change to it.
 
 The inputs ``pkt_cmddata[16]`` to ``pkt_cmddata[23]`` (reserved header bits) are not read inside the block and
-have no load. ``scan_mode`` drives the test enables of the thirteen clock gates and five gates of the reset
-synchronizers' bypass with no port buffer, and its pin capacitance is 0.92 pF at the slow corner. Every other
-input goes to one cell, a hold delay cell (166 pins) or a buffer, and every output is driven by a buffer.
+have no load. ``scan_mode`` reaches the test enables of the 549 clock gate cells and five gates of the reset
+synchronizers' bypass through a tree of 124 buffers in three levels, the first of which is two ``sg13g2_buf_4``.
+Its pin capacitance is 0.29 pF at the slow corner. Every other input goes to one cell, either a hold delay cell
+(138 pins) or a buffer, and every output is driven by a buffer. Two input nets also carry antenna diodes
+(section Keep-outs and antennas).
 
 Supply
 ======
@@ -135,21 +143,26 @@ The supply pins are the block's TopMetal1 straps, which run north to south over 
      - Width
      - Centres
    * - ``VDD``
-     - 53
-     - 2.2 um
-     - x = 62.43 um to 2,028.03 um, every 37.8 um
-   * - ``VSS``
      - 54
      - 2.2 um
-     - x = 43.53 um to 2,046.93 um, every 37.8 um
+     - x = 49.70 um to 2,053.10 um, every 37.8 um
+   * - ``VSS``
+     - 53
+     - 2.2 um
+     - x = 68.60 um to 2,034.20 um, every 37.8 um
 
-The straps of the two nets alternate 18.9 um apart, from y = 22.46 um to 1,376.14 um (the westmost ``VSS`` strap
-from 22.05 um to 1,376.55 um). The block has no shape on TopMetal2, which is left to the chip. The chip joins
-the straps from TopMetal2 lines that run east to west across the block, with TopVia2 cuts on each crossing of
-the same net (0.9 um cuts, at least 1.06 um apart, enclosed by 0.5 um on both layers, so one column of cuts fits
-on a 2.2 um strap). The chip's TopMetal2 lines must keep the kit's rule TM2.bR: two TopMetal2 lines of which one
-is wider than 5 um and that run side by side for more than 50 um, which every line across the block does, must
-be at least 5 um apart. Every strap of both nets must be joined, since the block's drop below is measured with
+The straps of the two nets alternate 18.9 um apart and run from y = 22.46 um to 1,372.36 um. The 20 straps of
+each net that lie in the west band and in the gaps between the rings reach 0.41 um further, ``VDD`` north to
+1,372.77 um and ``VSS`` south to 22.05 um. The straps are not placed from the core edge but from the cell RAM's
+pin edge (x = 1,939.20 um), with a ``VDD`` strap 0.6 um west of it, so that every supply pin of that RAM gets
+at least two vias (specification, section Power grid). The block has no shape on TopMetal2, which is left to
+the chip.
+
+The chip joins the straps from TopMetal2 lines that run east to west across the block, with TopVia2 cuts on each
+crossing of the same net (0.9 um cuts, at least 1.06 um apart, enclosed by 0.5 um on both layers, so one column of
+cuts fits on a 2.2 um strap). The chip's TopMetal2 lines must keep the kit's rule TM2.bR: two TopMetal2 lines of
+which one is wider than 5 um and that run side by side for more than 50 um, which every line across the block does,
+must be at least 5 um apart. Every strap of both nets must be joined, since the block's drop below is measured with
 every strap held at the supply.
 
 .. list-table::
@@ -172,15 +185,23 @@ every strap held at the supply.
      -
      - 123 mW
 
-The drop and power figures are those of the sign-off run of run 5.
+The drop and power figures are run 5's, from that run's sign-off on the previous layout. Run 8's sign-off run
+was still running when this manual was brought up to date, so the drop and power of the final layout are not
+given here.
 
 Clocks
 ======
 
-Each clock pin drives the root of the block's own tree. The insertion delay and the skew below are measured
-from an ideal edge at the clock pin to the rising edge at every register and SRAM clock pin, each arrival
-taken midway between its early and late value, with the extracted parasitics of that corner and that corner
-alone loaded.
+Each clock pin drives the root of the block's own tree. The RTL has thirteen clock gates (``sg13g2_slgcp_1``), and
+before the tree is built each is split by location into copies that stand beside their registers, one for each
+group of at most 64 registers within 150 um (specification, section Clock tree and utilization targets). Run 8
+has 549 gate cells, the thirteen gates and 536 copies, which share their gate's enable and test enable. The main
+tree reaches the copies like any other sink, and the SRAM clocks are balanced with the registers.
+
+The insertion delay and the skew below are measured from an ideal edge at the clock pin to the rising edge at
+every register and SRAM clock pin, each arrival taken midway between its early and late value, with the
+extracted parasitics of that corner and that corner alone loaded. They are the clock figures of the views build
+of run 8 (commit 24ff048).
 
 .. list-table::
    :header-rows: 1
@@ -194,33 +215,32 @@ alone loaded.
      - Skew
    * - ``core_clk``
      - slow
-     - 9,051
-     - 3.606 ns
-     - 2.801 to 4.070 ns
-     - 1.269 ns
+     - 9,052
+     - 2.300 ns
+     - 2.066 to 2.479 ns
+     - 0.413 ns
    * - ``core_clk``
      - fast
-     - 9,051
-     - 1.657 ns
-     - 1.313 to 1.934 ns
-     - 0.621 ns
+     - 9,052
+     - 1.019 ns
+     - 0.919 to 1.106 ns
+     - 0.187 ns
    * - ``fabric_clk``
      - slow
      - 392
-     - 0.657 ns
-     - 0.517 to 0.686 ns
-     - 0.168 ns
+     - 0.616 ns
+     - 0.595 to 0.641 ns
+     - 0.047 ns
    * - ``fabric_clk``
      - fast
      - 392
-     - 0.304 ns
-     - 0.245 to 0.321 ns
-     - 0.077 ns
+     - 0.274 ns
+     - 0.265 to 0.285 ns
+     - 0.021 ns
 
-The project's own clock check reads 3.79 ns for the mean ``core_clk`` insertion delay of run 5 at the slow
-corner, since it drives the clock pin through the SDC's ``sg13g2_buf_4``. The skew of ``core_clk`` comes from
-the leaf buffers that run 5's tree builder moved far from their sinks (Both 256x48 macros at the east edge,
-section Run 5), and the specification limits the spread only at the port registers.
+Timed with the block's SDC, which drives each clock pin through an ``sg13g2_buf_4``, the mean insertion delay at
+the slow corner is 2.510 ns for ``core_clk`` and 0.761 ns for ``fabric_clk`` on run 8's database, against the
+specification's limits of 3.0 ns and 2.0 ns. The specification limits the spread only at the port registers.
 
 The chip's tree must reach the block's clock pins early by the block's insertion delay, so that the registers of
 the chip that exchange data with the block are clocked at the same time as the block's registers. The Liberty
@@ -249,40 +269,41 @@ pin's ``capacitance`` is the block's own wire, so the chip's load adds to it.
      - Fast corner
    * - ``chan_ready`` clock-to-output
      - ``core_clk``
-     - 4.32 to 4.34 ns
-     - 1.95 to 1.96 ns
+     - 2.79 to 2.80 ns
+     - 1.23 ns
    * - ``irq`` clock-to-output
      - ``core_clk``
-     - 4.54 to 4.60 ns
-     - 2.03 to 2.05 ns
+     - 3.24 to 3.33 ns
+     - 1.34 to 1.36 ns
    * - ``pkt_*`` clock-to-output
      - ``fabric_clk``
-     - 1.16 to 1.54 ns
-     - 0.52 to 0.66 ns
+     - 1.13 to 1.44 ns
+     - 0.48 to 0.57 ns
    * - ``chan_valid``, ``chan_data`` setup, hold
      - ``core_clk``
-     - -2.60 ns, 2.88 ns
-     - -1.24 ns, 1.34 ns
+     - -1.01 ns, 1.79 ns
+     - -0.51 ns, 0.83 ns
    * - ``frame_*`` setup, hold
      - ``core_clk``
-     - -2.11 ns, 2.79 ns
-     - -1.05 ns, 1.30 ns
+     - -1.15 ns, 1.67 ns
+     - -0.56 ns, 0.79 ns
    * - ``pkt_*`` inputs setup, hold
      - ``fabric_clk``
-     - 4.18 ns, 0.37 ns
-     - 1.63 ns, 0.18 ns
+     - 4.73 ns, 0.30 ns
+     - 1.47 ns, 0.14 ns
 
-The clock-to-output figures are at 10 fF of load and relative to the edge at the clock pin, and the setup and
-hold figures are the largest of their group. The long setup of the packet inputs is that of ``pkt_rspack``,
-which also drives the load enable of the response register (specification, section Port budgets).
+The figures are read from the Liberty views of run 8. The clock-to-output figures are at 10 fF of load beyond
+the pin's own capacitance and relative to the edge at the clock pin, and the setup and hold figures are the
+largest of their group. The long setup of the packet inputs is that of ``pkt_rspack``, which also drives the
+load enable of the response register (specification, section Port budgets).
 
 Port budgets
 ============
 
-The SDC of each mode is the block's SDC as OpenSTA reads it in that mode at the slow corner, written out again
-with every port named. A port delay counts from the clock's arrival at a reference register of the block, the register
-nearest the mean insertion delay at the slow corner (``u_det5/cand_re[1]`` for ``core_clk``,
-``u_pkt/f_req_words[68]`` for ``fabric_clk`` in run 5), so it is the part of the cycle left to the chip when the
+The SDC of each mode is the block's SDC as OpenSTA reads it in that mode at the slow corner, written out again with
+every port named. A port delay counts from the clock's arrival at a reference register of the block, the register
+nearest the mean insertion delay at the slow corner (``u_reader/ring_capture[59]`` for ``core_clk``,
+``u_pkt/pkt_rspdata[9]`` for ``fabric_clk`` in run 8), so it is the part of the cycle left to the chip when the
 chip's registers are balanced with the block's.
 
 .. list-table::
@@ -372,22 +393,18 @@ clocks and is timed in the ``func`` mode.
 
    * - Chain
      - Clock
-     - Flops in run 5
+     - Flops in run 8
      - Pins
-   * - 0 to 5
+   * - 0 to 6
      - ``core_clk``
      - 1,292 each
      - ``scan_in[i]``, ``scan_out[i]``, west
-   * - 6
-     - ``core_clk``
-     - 1,291
-     - ``scan_in[6]``, ``scan_out[6]``, west
    * - 7
      - ``fabric_clk``
      - 392
      - ``scan_in[7]``, ``scan_out[7]``, east
 
-One load of the longest chains takes 1,292 shift cycles, 51.7 us at 25 MHz. ``scan_mode`` carries 0.92 pF
+One load of the longest chains takes 1,292 shift cycles, 51.7 us at 25 MHz. ``scan_mode`` carries 0.29 pF
 (slow corner), and the chip's driver must be sized for it.
 
 Keep-outs and antennas
@@ -396,25 +413,54 @@ Keep-outs and antennas
 The LEF obstructs Metal1 to Metal5 over the whole outline, cut back by one Metal3 track (0.42 um) around each
 signal pin, and TopMetal1 everywhere outside the supply straps, cut back by one TopMetal1 pitch (2.28 um) around
 each strap. It obstructs nothing on TopMetal2, where the chip may route over the block under the kit's rules and
-TM2.bR. The chip reaches each signal pin on Metal3 from outside the outline. The east pins stand 2.52 um apart,
-six Metal3 tracks, so the chip must leave the channel in front of them free for about their 255 um span.
+TM2.bR. The chip reaches each signal pin on Metal3 from outside the outline. The east pins stand 1.68 to 2.10 um
+apart, four or five Metal3 tracks, so the chip must leave the channel in front of them free over their span from
+y = 808.77 um to 1,001.43 um.
 
 The LEF gives the antenna figures of the cells on each pin's net inside the block: ``ANTENNAGATEAREA`` of the
 gates that an input reaches and ``ANTENNADIFFAREA`` of an output's driver and of the antenna diodes that the
-block's router placed on the net. In run 5, 166 inputs reach one hold delay cell (0.1092 um\ :sup:`2`) and 21
-one port buffer (0.1807 um\ :sup:`2`). With these the chip's antenna check
-sees the block's gates on nets that cross its edge. The LEF gives no ``ANTENNAPARTIALMETALAREA``, so the metal of
-such a net inside the block is not counted. The block's own antenna check passed in run 5.
+block's router placed on the net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Pins in run 8
+     - ``ANTENNAGATEAREA``
+     - ``ANTENNADIFFAREA``
+   * - 137 inputs to one hold delay cell
+     - 0.1092 um\ :sup:`2`
+     -
+   * - 45 inputs to one ``sg13g2_buf_1``
+     - 0.1807 um\ :sup:`2`
+     -
+   * - ``scan_en``, ``scan_in[0]`` to ``[3]`` and ``scan_in[7]``, one ``sg13g2_buf_4`` each
+     - 0.3146 um\ :sup:`2`
+     -
+   * - ``scan_mode``, two ``sg13g2_buf_4`` and four diodes
+     - 0.6292 um\ :sup:`2`
+     - 8.0616 um\ :sup:`2`
+   * - ``chan_data[68]``, a hold delay cell and one diode
+     - 0.1092 um\ :sup:`2`
+     - 2.0154 um\ :sup:`2`
+   * - ``core_rst_n`` (``sg13g2_buf_8``), ``core_clk`` and ``fabric_clk`` (``sg13g2_buf_16``)
+     - 0.7254, 1.4508 um\ :sup:`2`
+     -
+   * - 37 outputs from ``sg13g2_buf_1``, 8 (``scan_out``) from ``sg13g2_buf_4``
+     -
+     - 0.7086, 1.4136 um\ :sup:`2`
+
+With these the chip's antenna check sees the block's gates and diodes on nets that cross its edge. The LEF gives
+no ``ANTENNAPARTIALMETALAREA``, so the metal of such a net inside the block is not counted. In run 8 the router's
+antenna check after the last ECO round found no violation.
 
 Open items
 ==========
 
-- Every figure and view here comes from run 5, which is not signed off: setup misses by 1.46 ns inside the block,
-  and clock slew, 19 data-pin slews, one LVS fault and five DRC markers stay open (Chlorite-CSE, section
-  Status).
-  The Liberty views carry only the paths through the pins, so they do not show the internal misses.
-- The final database will be measured again, and its views built and checked with ``make views`` and
-  ``make check-views`` before release.
+- Run 8 is not signed off yet. Its flow closed with setup +0.210 ns at the slow corner and hold +0.149 ns (slow)
+  and +0.030 ns (fast) on the extracted wires, and its sign-off run was still running when this manual was
+  brought up to date. Its result, with the drop, the power and the antenna check of the final layout, is to be
+  added here. The Liberty views carry only the paths through the pins, so they would not show an internal miss.
 - There is no typical-corner Liberty, no power data in the Liberty views and no view of the ``shift`` mode's
   timing other than its SDC.
 - The partial metal areas of the pin nets are not in the LEF.
