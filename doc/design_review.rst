@@ -217,4 +217,22 @@ settings_shift3_high), offset, aligned, deferred_reset, reset_core, reset_fabric
      - minor
      - The specification allows hold delay cells on input paths. The budgets still hold (frame inputs +1.79 ns).
      - run 5 sign-off port budgets
+   * - F7
+     - The split clock gates' test enable, which the SDC holds constant, reached 549 pins on one unbuffered net
+       (24.9 ns of slew at global routing), and the enables of the copies up to 78.
+     - serious
+     - Each enable and test enable net of the gates gets a buffer tree by location, eight loads to a buffer.
+     - run 8 sign-off electrical check
+   * - F8
+     - The rule that buffers a register far from its clock driver measured from a macro's corner, so all eight
+       SRAM clocks got a buffer after the tree was balanced (the cell RAM's clock 0.17 ns later).
+     - serious
+     - The rule measures from the clock pins, leaves macros to the tree builder and puts the buffer halfway.
+     - run 8 sign-off clocks and slack checks
+   * - F9
+     - The repair margin of 0.1 ns rested on a wire RC fit to run 5's floorplan, not yet seen on a routed build of
+       the new one.
+     - moderate
+     - Kept at 0.1 ns; run 7 read setup at global routing within 0.1 ns of its extracted wires.
+     - runs 7 and 8 (``runs/clock_tree.rst``)
 

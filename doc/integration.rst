@@ -10,7 +10,7 @@ pins is given in the specification and the interface specification.
 
 The figures in this manual come from run 8, the final layout, whose views were committed in commit 24ff048. They
 were read from those views, from the clock figures of the same views build and from run 8's final database with
-its extracted parasitics. The supply's drop and power are the exception and are still run 5's (section Supply).
+its extracted parasitics, and from run 8's sign-off run.
 
 Views
 =====
@@ -171,23 +171,22 @@ every strap held at the supply.
 
    * - Supply figure
      - Requirement or share
-     - Run 5
+     - Run 8
    * - Static IR drop, whole path to the cells
      - 3% a rail
      -
    * - Drop inside the block, from its TopMetal1 pins
      -
-     - 0.23% on ``VDD``, 0.20% on ``VSS``
+     - 0.09% (1.1 mV), worst rail
    * - Drop left to the chip, up to the TopMetal1 pins
      - 3% less the block's share
-     - 2.77% on ``VDD``, 2.80% on ``VSS``
+     - 2.91%
    * - Power at the testbench workload, at the signed-off periods
      -
-     - 123 mW
+     - 124.2 mW, 66.3 mW of it in the clock tree
 
-The drop and power figures are run 5's, from that run's sign-off on the previous layout. Run 8's sign-off run
-was still running when this manual was brought up to date, so the drop and power of the final layout are not
-given here.
+The drop and power figures are those of run 8's sign-off run (static drop with every TopMetal1 pin held at the
+supply, activity from the workload run without cell delays).
 
 Clocks
 ======
@@ -457,10 +456,11 @@ antenna check after the last ECO round found no violation.
 Open items
 ==========
 
-- Run 8 is not signed off yet. Its flow closed with setup +0.210 ns at the slow corner and hold +0.149 ns (slow)
-  and +0.030 ns (fast) on the extracted wires, and its sign-off run was still running when this manual was
-  brought up to date. Its result, with the drop, the power and the antenna check of the final layout, is to be
-  added here. The Liberty views carry only the paths through the pins, so they would not show an internal miss.
+- Run 8 is not signed off. Its sign-off run passed 29 checks (setup +0.190 ns and hold +0.146 ns at the slow
+  corner, hold +0.029 ns at the fast one, LVS, antennas, IR drop, power, clocks, electrical) and failed DRC on
+  one NW.b1 marker at (476.76, 1252.35), where a clock leaf buffer stands at the south-west corner of
+  ``u_ring0``. The fix moves that cell or the blockage beside it, so the pins and views are not expected to
+  change. The Liberty views carry only the paths through the pins, so they would not show an internal miss.
 - There is no typical-corner Liberty, no power data in the Liberty views and no view of the ``shift`` mode's
   timing other than its SDC.
 - The partial metal areas of the pin nets are not in the LEF.

@@ -797,7 +797,7 @@ The clock trees are built for the fanout limit of 8, with clusters of at most ei
 buffers. The SRAM clocks are balanced with the registers. A clock gate's registers can spread over more than a
 millimetre (a detector's bit columns span the core's width), so before the tree is built each gate is split into
 copies that stand beside their registers, one for each group of at most 64 registers within about 150 um. Each copy
-then drives a tree of two levels, and the main tree reaches the copies like any other sink, so it needs no long
+then drives a short tree of its own, and the main tree reaches the copies like any other sink, so it needs no long
 delay chains to match deep gated trees. The copies share the gate's enable and test enable; the RTL keeps one gate.
 In run 5, built without the copies, the gated trees were seven to ten levels deep and the mean insertion delay was
 3.79 ns. Three figures of the routed layout are the project's own targets, measured with the extracted parasitics of

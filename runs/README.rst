@@ -86,8 +86,30 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - about 73,000
      - 1,494,000
      - the same record; the candidate RAM under the north pin channel and the tree built without hard blockages
+   * - 7
+     - c6a7cd2
+     - one ECO round on the routed database
+     - +0.152
+     - not read
+     - +0.013 (fast)
+     - 0
+     - 0 (router)
+     - 73,237
+     - 1,494,232
+     - `Clock gates beside their registers <clock_tree.rst>`_
+   * - 8
+     - 24ff048
+     - GDS after two ECO rounds, ``make signoff``
+     - +0.190
+     - 0
+     - +0.029 (fast)
+     - 0
+     - 0 (router), 1 (DRC deck)
+     - 73,237
+     - 1,494,232
+     - the same record; SIGNOFF FAIL with 29 checks passed and one NW.b1 marker
 
 The model's detector study is recorded in `Detector timing study <detector_study.rst>`_, since it changed the RTL.
-The layout picture ``layout.png`` shows the floorplan of commit ddd5f61 after detailed placement. Run 5's setup,
-TNS and hold figures are sign-off's, on its extracted parasitics; run 6's are the flow's at global routing, after
-its repair.
+The layout picture ``layout.png`` shows run 8's final layout. The setup, TNS and hold figures of runs 5 and 8 are
+sign-off's, on its extracted parasitics; run 6's are the flow's at global routing, after its repair, and run 7's
+the flow's on the extracted wires after its first ECO round.

@@ -104,7 +104,13 @@ Setup at the slow corner and hold at both, in functional mode, from the flow's o
      - +0.174 / -0.003 slow, -0.046 fast
    * - after the first ECO round, extracted
      - +0.152 / +0.090 slow, +0.013 fast
-     - see below
+     - +0.214 / +0.150 slow, +0.025 fast
+   * - after the second ECO round, extracted
+     - not run
+     - +0.210 / +0.149 slow, +0.030 fast
+   * - sign-off, extracted, both modes
+     - not run
+     - +0.190 / +0.146 slow, +0.029 fast
 
 Global routing read run 7's setup within 0.1 ns of the extracted wires, against 0.97 ns in run 5, so the
 fitted wire RC holds on this floorplan. ``flow/worst_paths.tcl`` classes the worst 20 paths of each path group on
@@ -116,3 +122,48 @@ an SRAM read, which were run 5's classes::
    slack  class  skew   launch                         capture                             levels
    0.174  depth  0.221  u_det4/step[7]$_DFF_PN0_/Q     u_det4/pwr_fast[7]$_DFFE_PN0P_/D    28
    0.190  depth  0.338  u_det6/step[7]$_DFF_PN0_/Q     u_det6/im_fast[1]$_DFFE_PN0P_/D     34
+
+The first ECO round of run 8 first took setup from +0.174 to -0.267 ns. Its design repair counted the antenna
+diodes of global routing as loads, so it split ``rd_addr``'s buffered net (5 loads and 9 diodes) with two levels of
+``sg13g2_buf_1``, on the derotator's ``word_phase`` path::
+
+   0.645    4.874 ^ fanout28893/X (sg13g2_buf_1)      7 loads, 126 fF, 796 ps slew
+   0.450    5.324 ^ fanout28892/X (sg13g2_buf_1)
+
+Sign-off does not count diodes as fanout, so the ECO now holds such nets (16 in run 8) out of its design repair,
+and the ECO was run again from the routed database.
+
+Sign-off
+--------
+
+``make signoff`` from a clean checkout of commit 24ff048 (the flow stages found up to date in ``build/flow8``, the
+views built again), at 12 threads, took 83 minutes::
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  rtl          6 of 6 items passed
+   FAIL  drc          3 of 4 items passed
+         fail rule/NW.b1: 1 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+              at (476.76, 1252.35) in chlorite_cse
+   SIGNOFF FAIL chlorite_cse (not signed off): 29 passed; failed: drc
+
+Every other check passed: bench, coverage (98.6% of lines, 98.0% of branches), mutants (26 of 30, 19 of 20),
+gatesim, equiv, rtl, crossings, structure, size, placement, macros, routing, antenna, grid, IR drop (0.09%, 1.1 mV,
+static, fed at the TopMetal1 pins), power (124.2 mW at the workload, 66.3 mW of it in the clock), sdc,
+constrained, exceptions, corners, parasitics, clocks (clock-pin slew 70 ps at typical, port-register skew
+0.14 ns), electrical, lvs, goals (die 2,918,410 um2) and rebuilt (the committed views equal the ones built). The
+run recorded its figures in ``runs/signoff.csv``. The project's own checks passed on the same layout: scan shift
+through all eight chains, 1,792 of 1,792 scripted registers at their sites, the clock figures (utilization
+67.74%, ``core_clk`` mean insertion 2.446 ns at the slow corner, port-register skew 0.044 ns), no TopMetal2 shape,
+the four-state run and the hand-off views.
+
+The NW.b1 marker lies at the south-west corner of ``u_ring0``. The ``core_clk`` leaf buffer
+``clkbuf_leaf_49_core_clk`` (``sg13g2_buf_16``, 464.64 to 476.64 um) stands in the row under the ring's pin edge,
+against the west end of the blockage that keeps that row empty, which starts at the ring's west edge (476.64 um).
+The row's top lies 2.18 um under the pin edge and its wells reach 0.39 um past it, so they come within 1.57 um of
+the macro's well, which runs 0.225 um outside the edge. Along the ring the blockage keeps the row empty; the
+buffer, placed by the tree builder while the blockages were lifted and legalized after, stands just beyond it.
+The fix is to start the empty row's blockage at least 1.2 um west of each macro's corner, or to move such cells
+by a scripted ECO on the routed database. Neither was run.
