@@ -148,8 +148,8 @@ settings_shift3_high), offset, aligned, deferred_reset, reset_core, reset_fabric
        reset cancels a pending removal. Under a fabric reset the removal is made if and only if the last
        response word was acknowledged before ``fabric_rst_n`` asserted.
      - port (back-to-back cell reads return each cell once, and a fabric reset while a cell read's response is
-       held back leaves its cells queued). A fabric reset right after the last word's acknowledge is not yet
-       covered by a run.
+       held back leaves its cells queued, and three fabric resets from 0.1 ns to 14.55 ns after a two-cell
+       read's last acknowledge each remove exactly its two cells and give no further response).
    * - S4
      - Each reset pin cleared logic of the other domain asynchronously. The release of ``core_rst_n`` is not
        timed against ``fabric_clk``, so the fabric half of the mailbox could leave reset in different cycles or
@@ -168,8 +168,9 @@ settings_shift3_high), offset, aligned, deferred_reset, reset_core, reset_fabric
        new candidate, and when its ARFCN is disabled.
      - aligned (a deferred ARFCN that stays silent until its deadline, then six fresh cells all take rings) and
        candidates (case candidates_cancel, and the deferral cancel phase: a deferred ARFCN is disabled, its
-       deferral leaves RINGS at once, and a fresh booking that opens with one free ring takes it). A disable while
-       the deferred ARFCN's next candidate waits for the scheduler is not covered.
+       deferral leaves RINGS at once, and a fresh booking that opens with one free ring takes it, then a second
+       phase in which the deferred ARFCN is disabled while its next candidate waits for the scheduler behind seven
+       others, and that candidate is neither logged, counted nor booked).
    * - F1
      - The upright candidate RAM at the west end of the middle band stood between the detectors and the
        scheduler, and the cell RAM left a 120 um channel whose logic talked across it. About 600 nets that crossed

@@ -1053,18 +1053,36 @@ together they must take less than 40 s in Verilator.
      - The same with both pins, then 24 pulses of both resets at random times with requests in flight
    * - port
      - Register map, status codes, back-to-back packets, eight ``pkt_rspack`` patterns, cell reads held back,
-       and fabric resets that cut a CELL_READ
+       fabric resets that cut a CELL_READ, and three fabric resets right after a CELL_READ's last acknowledge
    * - candidates
-     - Cases candidates_close, candidates_cancel, candidates_restart and candidates_zero, then the deferral
-       cancel phase below
+     - Cases candidates_close, candidates_cancel, candidates_restart and candidates_zero, then the two deferral
+       cancel phases below
 
-In the deferral cancel phase the testbench makes its own stream, a tone of 296 beats on chosen ARFCNs and noise
+In the first deferral cancel phase the testbench makes its own stream, a tone of 296 beats on chosen ARFCNs and noise
 elsewhere. ARFCNs 0 to 5 open their windows together and take the six rings, and ARFCN 6 opens about 40 beats later
 and is deferred. The host disables ARFCN 6 and enables it again. RINGS must show its booking and deferral gone after
 the disable and still gone after the enable, and FCCH_COUNT must count no further deferral. ARFCN 7 opens its
 window when exactly one ring is free, which RINGS must show just before. Its fresh booking can take that ring only
 if D has fallen to 0, so RINGS must then show six rings busy and no deferral. The next candidate of ARFCN 6 must
 be booked without a deferral, and CELL_COUNT must count seven results, one for each capture.
+
+The second phase continues the same stream. ARFCN 6 is deferred again behind ARFCNs 0 to 5, and then all eight
+ARFCNs receive one tone with the same noise around it, so their candidates are presented in the same beat. ARFCN
+6 was served last, so its candidate is the last in the round robin. The testbench strobes ``frame_number`` with
+the core cycle count in every cycle, so each log entry records the cycle in which the scheduler took its
+candidate. It disables ARFCN 6 once CAND_NEXT has moved, with a WRITE that also sets IRQ_ENABLE, so the rise of
+``irq`` marks the cycle of the disable. The disable must fall between the first and the last take of the other
+seven candidates. The seven log entries must name every ARFCN but 6. RINGS must show the other seven ARFCNs booked,
+ARFCN 6 not booked and no deferral, and FCCH_COUNT and CAND_NEXT must count seven candidates. After ARFCN 6 is
+enabled again and 64 more beats, RINGS, FCCH_COUNT and CAND_NEXT must still be unchanged.
+
+Before each fabric reset after a CELL_READ's last acknowledge, the port run lets at least three cells queue,
+stops the stream and waits until CELL_COUNT has held for 1,500 fabric cycles, longer than a resolution, so no
+record arrives during the trial. A two-cell CELL_READ is acknowledged in full, and ``fabric_rst_n`` falls 0.1 ns,
+half a period and 0.6 ns short of a period after the edge that acknowledges its last word. The response must be
+complete and OK before the reset, and ``pkt_rspval`` must stay 0 for 40 fabric cycles after it. QUEUE must then be
+two lower than before, and the first CELL_READ after the reset must be answered OK with the cells that follow,
+none of them returned before.
 
 Requirements and checks
 -----------------------
@@ -1086,7 +1104,12 @@ Requirements and checks
      - reset_fabric, port
      - ``pkt_cmdack``, ``pkt_rspval``, ``pkt_rspeop`` and ``pkt_rspdata`` 0 from the first fabric edge of the
        reset, no response to a request that it cuts, a WRITE either whole or without effect, registers kept,
-       stream beats taken during the reset, and the cells of a cut CELL_READ still queued
+       stream beats taken during the reset, the cells of a cut CELL_READ still queued, and the cells of a
+       CELL_READ whose last word was acknowledged before the reset removed, with no further response
+   * - A disable cancels the ARFCN's booking, deferral and pending candidate
+     - candidates
+     - RINGS without the booking and the deferral at once and after the enable, FCCH_COUNT without a further
+       deferral, and a candidate that waits for the scheduler at the disable neither logged, counted nor booked
    * - An access in the first cycle after each reset ends
      - reset_core, reset_fabric, reset_both
      - The first access, a READ or a WRITE of DETECT and IRQ_ENABLE, is queued when the last pin rises and must
@@ -1131,9 +1154,8 @@ decoder's two test enables tied to 0 in a copy of the RTL it gives the eight cel
 Not covered
 -----------
 
-No run checks a test enable of a clock gate, the function of the block with ``scan_mode`` at 1, a fabric reset
-right after the acknowledge of a CELL_READ's last word (design review, row S3), or a disable while the deferred
-ARFCN's next candidate waits for the scheduler. Every run uses one fabric clock phase, that of seed 1.
+No run checks a test enable of a clock gate or the function of the block with ``scan_mode`` at 1. Every run uses
+one fabric clock phase, that of seed 1.
 
 Reference documents
 ===================

@@ -257,6 +257,8 @@ module chlorite_cse_tb;
   int           frame_history_count = 0;
   logic [12:0]  frame_bits_seen [0:FRAME_LOG_DEPTH-1];
   int           frame_bits_count = 0;
+  logic         frame_stamping = 1'b0;
+  int           noise_shared_from = STREAM_DEPTH;
 
   // request and response store
   logic [31:0] stage_word [0:REQUEST_WORDS-1];
@@ -493,7 +495,7 @@ module chlorite_cse_tb;
         beat[16 * arfcn +: 8] = tone_cosine(index % 8);
         beat[16 * arfcn + 8 +: 8] = tone_cosine((index + 6) % 8);
       end else begin
-        noise = mix(index, arfcn);
+        noise = mix(index, (index >= noise_shared_from) ? 0 : arfcn);
         beat[16 * arfcn +: 8] = {noise[7], noise[7], noise[5:0]};
         beat[16 * arfcn + 8 +: 8] = {noise[15], noise[15], noise[13:8]};
       end
@@ -528,7 +530,10 @@ module chlorite_cse_tb;
       frame_history_count = 0;
       frame_bits_count = 0;
     end
-    if (frame_requests != frame_served) begin
+    if (frame_stamping) begin
+      frame_strobe <= 1'b1;
+      frame_number <= core_cycle[21:0];
+    end else if (frame_requests != frame_served) begin
       frame_served = frame_requests;
       frame_strobe <= 1'b1;
       frame_number <= frame_request_value;
@@ -1963,6 +1968,117 @@ module chlorite_cse_tb;
     stream_directed = 1'b0;
   endtask
 
+  // disable of the deferred ARFCN while its next candidate waits
+  // ARFCN 6 is deferred again, then all eight ARFCNs see one stream from before their tones on, so their
+  // candidates come in one beat, and ARFCN 6, served last before, waits until the other seven are taken.
+  // frame strobes in every core cycle stamp each log entry with the cycle of its take, and the disabling write
+  // also sets IRQ_ENABLE, whose irq rise stamps the write
+  task automatic run_deferral_cancel_waiting();
+    logic [47:0] entry;
+    logic [31:0] value;
+    logic [31:0] counts;
+    logic [31:0] next_before;
+    logic [31:0] irq_status;
+    logic [3:0]  status;
+    logic [7:0]  seen;
+    logic [12:0] first_take;
+    logic [12:0] last_take;
+    logic [12:0] disable_stamp;
+    int          base;
+    int          tone_line;
+    int          index;
+    int          polls;
+
+    case_name = "deferral_cancel_waiting";
+    base = stream_next;
+    for (int a = 0; a < 8; a++) begin
+      tone_first[a] = (a < 6) ? base + 200 : -1;
+      tone_second[a] = -1;
+    end
+    tone_first[6] = base + 240;
+    stream_directed = 1'b1;
+    watchdog_limit = $realtime + 3.0e6;
+    read_register(REG_FCCH_COUNT, counts);
+
+    // ARFCN 6 deferred again behind ARFCNs 0 to 5
+    stream_to(base + 240 + TONE_BEATS / 2 + WINDOW_LEAD + 64);
+    expect_rings("ARFCN 6 deferred again", 6, 8'h40, 8'h40);
+    expect_fcch_count("ARFCN 6 deferred again", counts[15:0] + 7, counts[31:16] + 1);
+
+    // one tone on every ARFCN
+    tone_line = stream_next + 100;
+    noise_shared_from = tone_line - 300;
+    for (int a = 0; a < 8; a++) begin
+      tone_second[a] = tone_line;
+    end
+    read_register(REG_CAND_NEXT, next_before);
+    read_register(REG_IRQ_STATUS, irq_status);
+    if (irq_status[2:0] == 3'd0) begin
+      fail("deferral cancel, candidate waiting: no IRQ_STATUS bit set to time the disable by");
+    end
+    frame_stamping = 1'b1;
+    stream_limit = tone_line + TONE_BEATS + 400;
+
+    // the disable goes out once the first candidate of the eight is logged
+    value = next_before;
+    polls = 0;
+    while (value[7:0] == next_before[7:0] && polls < 4000) begin
+      read_register(REG_CAND_NEXT, value);
+      polls = polls + 1;
+    end
+    write_value[0] = 32'hBF;
+    write_value[1] = DETECT_RESET;
+    write_value[2] = {29'd0, irq_status[2:0]};
+    write_registers(REG_ENABLE, 3, STATUS_OK, status);
+    disable_stamp = irq_rise_cycle[12:0];
+    if (irq !== 1'b1) begin
+      fail("deferral cancel, candidate waiting: irq low after the disabling write set IRQ_ENABLE");
+    end
+    repeat (100) @(negedge fabric_clk);
+    frame_stamping = 1'b0;
+    expect_rings("ARFCN 6 disabled with its candidate waiting", -1, 8'hBF, 8'h00);
+    expect_fcch_count("ARFCN 6 disabled with its candidate waiting", counts[15:0] + 14, counts[31:16] + 1);
+    expect_register(REG_CAND_NEXT, 32'hFF, next_before + 7, "deferral cancel, candidate waiting: CAND_NEXT");
+
+    // seven log entries, one for each ARFCN but 6, with the disable between the first take and the last
+    seen = 8'd0;
+    for (int i = 0; i < 7; i++) begin
+      stage_word[0] = header_word(OP_CAND_READ, 1, {8'h00, 8'(next_before[7:0] + i)});
+      transact(1, STATUS_OK, 1'b0, index);
+      entry = answer_record(index, 1);
+      seen[entry[47:45]] = 1'b1;
+      if (i == 0) begin
+        first_take = entry[12:0];
+      end
+      last_take = entry[12:0];
+      $display("deferral cancel, candidate waiting: log entry %0d ARFCN %0d centre %0d taken at stamp %0d",
+               8'(next_before[7:0] + i), entry[47:45], entry[28:13], entry[12:0]);
+    end
+    $display("deferral cancel, candidate waiting: disable at stamp %0d", disable_stamp);
+    if (seen !== 8'hBF) begin
+      fail($sformatf("deferral cancel, candidate waiting: the seven log entries cover ARFCNs %b, expected all but 6",
+                     seen));
+    end
+    if (13'(disable_stamp - first_take) == 13'd0 || 13'(disable_stamp - first_take) >= 13'd4096
+        || 13'(last_take - disable_stamp) == 13'd0 || 13'(last_take - disable_stamp) >= 13'd4096) begin
+      fail($sformatf("deferral cancel, candidate waiting: disable at stamp %0d, not between the takes at %0d and %0d",
+                     disable_stamp, first_take, last_take));
+    end
+
+    // the candidate stays discarded when ARFCN 6 is enabled again
+    write_value[0] = 32'hFF;
+    write_value[1] = DETECT_RESET;
+    write_value[2] = 32'd0;
+    write_registers(REG_ENABLE, 3, STATUS_OK, status);
+    stream_to(stream_next + 64);
+    expect_rings("ARFCN 6 enabled again after the waiting candidate", -1, 8'hBF, 8'h00);
+    expect_fcch_count("ARFCN 6 enabled again after the waiting candidate", counts[15:0] + 14, counts[31:16] + 1);
+    expect_register(REG_CAND_NEXT, 32'hFF, next_before + 7,
+                    "deferral cancel, ARFCN 6 enabled again after the waiting candidate: CAND_NEXT");
+    stream_directed = 1'b0;
+    noise_shared_from = STREAM_DEPTH;
+  endtask
+
   // scenarios in turn, each from a core reset
   string case_list [$];
 
@@ -2755,6 +2871,28 @@ module chlorite_cse_tb;
     write_registers(REG_ENABLE, 3, STATUS_OK, status);
   endtask
 
+  // QUEUE to CELL_COUNT once CELL_COUNT has held for longer than a resolution takes
+  task automatic wait_queue_quiet(output logic [31:0] snapshot [0:3]);
+    logic [3:0]  status;
+    logic [31:0] previous;
+    logic        quiet;
+
+    read_register(REG_CELL_COUNT, previous);
+    quiet = 1'b0;
+    for (int poll = 0; poll < 12 && !quiet; poll++) begin
+      repeat (1500) @(negedge fabric_clk);
+      read_registers(REG_QUEUE, 4, STATUS_OK, status);
+      for (int i = 0; i < 4; i++) begin
+        snapshot[i] = read_value[i];
+      end
+      quiet = (snapshot[3] === previous);
+      previous = snapshot[3];
+    end
+    if (!quiet) begin
+      fail("CELL_COUNT still changing after the stream stopped");
+    end
+  endtask
+
   task automatic port_cells();
     logic [3:0]  status;
     logic [31:0] value;
@@ -2765,6 +2903,7 @@ module chlorite_cse_tb;
     int          second;
     int          waited;
     int          got;
+    logic [31:0] snapshot [0:3];
 
     start_case(case_name);
     irq_enable_value = 32'h2;
@@ -2880,6 +3019,81 @@ module chlorite_cse_tb;
         fail($sformatf("QUEUE %0d after a fabric reset cut a CELL_READ that waited behind a READ, %0d before", value,
                        queued));
       end
+
+      // fabric resets right after the acknowledge of a cell read's last word, at three points of the next cycle;
+      // the stream stands still and the resolutions have ended, so QUEUE must fall by exactly the cells returned
+      for (int trial = 0; trial < 3; trial++) begin
+        stream_limit = case_beats;
+        read_register(REG_QUEUE, queued);
+        while (queued < 3 && stream_next < case_beats) begin
+          repeat (64) @(negedge fabric_clk);
+          read_register(REG_QUEUE, queued);
+        end
+        stream_limit = stream_next;
+        wait_queue_quiet(snapshot);
+        if (snapshot[0] < 3) begin
+          fail($sformatf("%0d cells queued for the fabric reset after a cell read's last acknowledge", snapshot[0]));
+          break;
+        end
+
+        stage_word[0] = header_word(OP_CELL_READ, 2, 16'h0);
+        queue_request(1, STATUS_OK, 1'b0, first);
+        waited = 0;
+        while (!(pkt_rspval === 1'b1 && pkt_rspeop === 1'b1 && pkt_rspack === 1'b1) && waited < RESPONSE_TIMEOUT) begin
+          @(negedge fabric_clk);
+          waited = waited + 1;
+        end
+        @(posedge fabric_clk);
+        #(trial == 0 ? 0.1 : (trial == 1 ? fabric_period / 2.0 : fabric_period - 0.6));
+        pulse_resets(1'b0, 1'b1);
+        if (answer_index <= first || answer_status(first) != STATUS_OK || answer_count(first) != 2) begin
+          fail($sformatf("cell read before the fabric reset: %0d answered, status %0d, %0d cells", answer_index - first,
+                         answer_status(first), answer_count(first)));
+        end
+        for (int i = 0; i < answer_count(first) && i < 2; i++) begin
+          check_cell(answer_record(first, 1 + 2 * i));
+        end
+        waited = 0;
+        repeat (40) begin
+          @(negedge fabric_clk);
+          waited = waited + (pkt_rspval === 1'b1);
+        end
+        if (waited != 0) begin
+          fail($sformatf("pkt_rspval high in %0d cycles after a fabric reset that followed a complete response",
+                         waited));
+        end
+
+        // the removal stands, and the first request after the reset returns the following cells
+        read_registers(REG_QUEUE, 4, STATUS_OK, status);
+        $display("fabric reset %0.2f ns after a cell read's last acknowledge: QUEUE %0d before, %0d after", trial == 0
+                 ? 0.1 : (trial == 1 ? fabric_period / 2.0 : fabric_period - 0.6), snapshot[0], read_value[0]);
+        if (read_value[3] !== snapshot[3]) begin
+          fail($sformatf("CELL_COUNT %h, %h before the cell read: the queue was not quiet", read_value[3], snapshot[3]));
+        end else if (read_value[0] != snapshot[0] - answer_count(first)) begin
+          fail($sformatf("QUEUE %0d after a fabric reset right after the last acknowledge of a %0d-cell read, %0d before",
+                         read_value[0], answer_count(first), snapshot[0]));
+        end
+        queued = read_value[0];
+        second = queued_count;
+        read_cells(2, got);
+        if (answer_status(second) != STATUS_OK || got != ((queued < 2) ? queued : 2)) begin
+          fail($sformatf("first cell read after the fabric reset: status %0d, %0d cells with %0d queued",
+                         answer_status(second), got, queued));
+        end
+        for (int i = 0; i < got; i++) begin
+          for (int j = 0; j < answer_count(first) && j < 2; j++) begin
+            if (answer_record(second, 1 + 2 * i) === answer_record(first, 1 + 2 * j)) begin
+              fail($sformatf("cell %h returned again after a fabric reset that followed its last acknowledge",
+                             answer_record(second, 1 + 2 * i)));
+            end
+          end
+        end
+        read_register(REG_QUEUE, value);
+        if (value != queued - got) begin
+          fail($sformatf("QUEUE %0d after the next cell read took %0d of %0d", value, got, queued));
+        end
+      end
+      stream_limit = case_beats;
     end
 
     // the rest of the stream, with reads longer than the queue
@@ -3069,6 +3283,7 @@ module chlorite_cse_tb;
       pulse_resets(1'b1, 1'b0);
       repeat (10) @(negedge fabric_clk);
       run_deferral_cancel();
+      run_deferral_cancel_waiting();
     end
 
     wait_idle();
