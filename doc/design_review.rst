@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 plan. They worked concrete cases through it and reported the faults that they could show. Rows R1 to R10 are the
 findings of the first review. Rows S1 to S5 are the findings of a second review of the plan as fixed after the
 first. Row F1 is the fault that the first routed build showed in the floorplan, and rows F2 to F6 are the
-findings of a review of the floorplan change that fixed it. Every fix is part of the specification, and the last
+findings of a review of the floorplan change that fixed it. Rows F7 to F10 are faults that the reports of the
+later routed builds showed. Every fix is part of the specification, and the last
 column names the testbench run (``+test`` name, with the ``tests/cases`` cases that it plays where they differ) or
 the flow run that covers it. The testbench
 runs are workload, hypotheses, settings (cases settings_shift0_low, settings_shift0_high, settings_shift3_low and
@@ -236,4 +237,11 @@ settings_shift3_high), offset, aligned, deferred_reset, reset_core, reset_fabric
      - moderate
      - Kept at 0.1 ns; run 7 read setup at global routing within 0.1 ns of its extracted wires.
      - runs 7 and 8 (``runs/clock_tree.rst``)
+   * - F10
+     - The blockage that keeps the row under a north ring's pin edge empty started at the ring's west edge, so a
+       clock leaf buffer placed against its end came within 1.57 um of the SRAM's well (NW.b1 asks 1.8 um).
+     - serious
+     - A scripted ECO stage on the routed database extends each such row's blockage past the macro's ends by the
+       clearance and moves the cells standing there.
+     - run 9 sign-off DRC (``runs/well_spacing.rst``)
 

@@ -8,9 +8,10 @@ pins on Metal3 on its west and east edges and its supply pins on TopMetal1. The 
 pins from its own TopMetal2 grid, drives its clocks and times it from the views below. The function behind the
 pins is given in the specification and the interface specification.
 
-The figures in this manual come from run 8, the final layout, whose views were committed in commit 24ff048. They
-were read from those views, from the clock figures of the same views build and from run 8's final database with
-its extracted parasitics, and from run 8's sign-off run.
+The figures in this manual come from run 9, the layout of release 1.0, signed off from a clean checkout of commit
+be4808c, whose views were committed in commit 952bd09. They were read from those views, from the clock figures of
+the same views build and from run 9's final database with its extracted parasitics, and from the release sign-off
+run.
 
 Views
 =====
@@ -67,8 +68,8 @@ pin order file must be at its place in the database, and the flow's pin placemen
 where a reordered copy of the file puts them. OpenSTA reads each Liberty file alone, with no warning, and its
 pins, directions, area, supply pins and nominal conditions must agree with the database. Its clock-to-output
 at every output, rising and falling, at a load of 10 fF, must lie within 1% or 5 ps (whichever is larger) of
-the path on the database with that corner's parasitics and no derates. On the views of commit 24ff048 against
-run 8's database the check passed, with 45 outputs (180 edges) compared at each corner and a worst difference of
+the path on the database with that corner's parasitics and no derates. On the views of commit 952bd09 against
+run 9's database the check passed, with 45 outputs (180 edges) compared at each corner and a worst difference of
 0.8 ps at the slow corner (``scan_out[7]`` falling) and 0.7 ps at the fast one (``pkt_cmdack`` falling).
 ``make check-views-bad`` moves ``irq`` by one track in a copy of the LEF and of the pin order file, delays its
 rising clock-to-output in a copy of the fast Liberty by 50 ps, and removes the slow Liberty from another copy,
@@ -82,7 +83,7 @@ Outline and orientation
    :widths: 50 50
 
    * - Item
-     - Run 8 (commit 24ff048)
+     - Run 9 (commit be4808c)
    * - Outline (LEF ``SIZE``, origin at the lower left corner)
      - 2,092.32 x 1,394.82 um
    * - Area (Liberty ``area``)
@@ -171,7 +172,7 @@ every strap held at the supply.
 
    * - Supply figure
      - Requirement or share
-     - Run 8
+     - Run 9
    * - Static IR drop, whole path to the cells
      - 3% a rail
      -
@@ -185,7 +186,7 @@ every strap held at the supply.
      -
      - 124.2 mW, 66.3 mW of it in the clock tree
 
-The drop and power figures are those of run 8's sign-off run (static drop with every TopMetal1 pin held at the
+The drop and power figures are those of the release sign-off run (static drop with every TopMetal1 pin held at the
 supply, activity from the workload run without cell delays).
 
 Clocks
@@ -193,14 +194,14 @@ Clocks
 
 Each clock pin drives the root of the block's own tree. The RTL has thirteen clock gates (``sg13g2_slgcp_1``), and
 before the tree is built each is split by location into copies that stand beside their registers, one for each
-group of at most 64 registers within 150 um (specification, section Clock tree and utilization targets). Run 8
+group of at most 64 registers within 150 um (specification, section Clock tree and utilization targets). Run 9
 has 549 gate cells, the thirteen gates and 536 copies, which share their gate's enable and test enable. The main
 tree reaches the copies like any other sink, and the SRAM clocks are balanced with the registers.
 
 The insertion delay and the skew below are measured from an ideal edge at the clock pin to the rising edge at
 every register and SRAM clock pin, each arrival taken midway between its early and late value, with the
 extracted parasitics of that corner and that corner alone loaded. They are the clock figures of the views build
-of run 8 (commit 24ff048).
+of run 9 (commit be4808c).
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +218,12 @@ of run 8 (commit 24ff048).
      - 9,052
      - 2.300 ns
      - 2.066 to 2.479 ns
-     - 0.413 ns
+     - 0.414 ns
    * - ``core_clk``
      - fast
      - 9,052
-     - 1.019 ns
-     - 0.919 to 1.106 ns
+     - 1.018 ns
+     - 0.918 to 1.106 ns
      - 0.187 ns
    * - ``fabric_clk``
      - slow
@@ -238,7 +239,7 @@ of run 8 (commit 24ff048).
      - 0.021 ns
 
 Timed with the block's SDC, which drives each clock pin through an ``sg13g2_buf_4``, the mean insertion delay at
-the slow corner is 2.510 ns for ``core_clk`` and 0.761 ns for ``fabric_clk`` on run 8's database, against the
+the slow corner is 2.510 ns for ``core_clk`` and 0.761 ns for ``fabric_clk`` on run 9's database, against the
 specification's limits of 3.0 ns and 2.0 ns. The specification limits the spread only at the port registers.
 
 The chip's tree must reach the block's clock pins early by the block's insertion delay, so that the registers of
@@ -291,7 +292,7 @@ pin's ``capacitance`` is the block's own wire, so the chip's load adds to it.
      - 4.73 ns, 0.30 ns
      - 1.47 ns, 0.14 ns
 
-The figures are read from the Liberty views of run 8. The clock-to-output figures are at 10 fF of load beyond
+The figures are read from the Liberty views of run 9. The clock-to-output figures are at 10 fF of load beyond
 the pin's own capacitance and relative to the edge at the clock pin, and the setup and hold figures are the
 largest of their group. The long setup of the packet inputs is that of ``pkt_rspack``, which also drives the
 load enable of the response register (specification, section Port budgets).
@@ -301,8 +302,8 @@ Port budgets
 
 The SDC of each mode is the block's SDC as OpenSTA reads it in that mode at the slow corner, written out again with
 every port named. A port delay counts from the clock's arrival at a reference register of the block, the register
-nearest the mean insertion delay at the slow corner (``u_reader/ring_capture[59]`` for ``core_clk``,
-``u_pkt/pkt_rspdata[9]`` for ``fabric_clk`` in run 8), so it is the part of the cycle left to the chip when the
+nearest the mean insertion delay at the slow corner (``u_derot/soft_last_delay[0]`` for ``core_clk``,
+``u_pkt/pkt_rspdata[9]`` for ``fabric_clk`` in run 9), so it is the part of the cycle left to the chip when the
 chip's registers are balanced with the block's.
 
 .. list-table::
@@ -392,7 +393,7 @@ clocks and is timed in the ``func`` mode.
 
    * - Chain
      - Clock
-     - Flops in run 8
+     - Flops in run 9
      - Pins
    * - 0 to 6
      - ``core_clk``
@@ -424,7 +425,7 @@ block's router placed on the net.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Pins in run 8
+   * - Pins in run 9
      - ``ANTENNAGATEAREA``
      - ``ANTENNADIFFAREA``
    * - 137 inputs to one hold delay cell
@@ -450,17 +451,13 @@ block's router placed on the net.
      - 0.7086, 1.4136 um\ :sup:`2`
 
 With these the chip's antenna check sees the block's gates and diodes on nets that cross its edge. The LEF gives
-no ``ANTENNAPARTIALMETALAREA``, so the metal of such a net inside the block is not counted. In run 8 the router's
-antenna check after the last ECO round found no violation.
+no ``ANTENNAPARTIALMETALAREA``, so the metal of such a net inside the block is not counted. In run 9 the router's
+antenna check after the last ECO stage found no violation, and sign-off's antenna check passed.
 
 Open items
 ==========
 
-- Run 8 is not signed off. Its sign-off run passed 29 checks (setup +0.190 ns and hold +0.146 ns at the slow
-  corner, hold +0.029 ns at the fast one, LVS, antennas, IR drop, power, clocks, electrical) and failed DRC on
-  one NW.b1 marker at (476.76, 1252.35), where a clock leaf buffer stands at the south-west corner of
-  ``u_ring0``. The fix moves that cell or the blockage beside it, so the pins and views are not expected to
-  change. The Liberty views carry only the paths through the pins, so they would not show an internal miss.
+- The Liberty views carry only the paths through the pins, so they show no path inside the block.
 - There is no typical-corner Liberty, no power data in the Liberty views and no view of the ``shift`` mode's
   timing other than its SDC.
 - The partial metal areas of the pin nets are not in the LEF.

@@ -108,8 +108,19 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - 73,237
      - 1,494,232
      - the same record; SIGNOFF FAIL with 29 checks passed and one NW.b1 marker
+   * - 9
+     - be4808c
+     - GDS after the well-spacing ECO stage, ``make signoff`` with ``--release``
+     - +0.190
+     - 0
+     - +0.029 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 73,237
+     - 1,494,232
+     - `Well spacing at the macros' corners and release 1.0 <well_spacing.rst>`_; SIGNOFF PASS, release 1.0
 
 The model's detector study is recorded in `Detector timing study <detector_study.rst>`_, since it changed the RTL.
-The layout picture ``layout.png`` shows run 8's final layout. The setup, TNS and hold figures of runs 5 and 8 are
-sign-off's, on its extracted parasitics; run 6's are the flow's at global routing, after its repair, and run 7's
+The layout picture ``layout.png`` shows run 9's final layout. The setup, TNS and hold figures of runs 5, 8 and 9
+are sign-off's, on its extracted parasitics; run 6's are the flow's at global routing, after its repair, and run 7's
 the flow's on the extracted wires after its first ECO round.

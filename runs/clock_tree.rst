@@ -166,4 +166,5 @@ The row's top lies 2.18 um under the pin edge and its wells reach 0.39 um past i
 the macro's well, which runs 0.225 um outside the edge. Along the ring the blockage keeps the row empty; the
 buffer, placed by the tree builder while the blockages were lifted and legalized after, stands just beyond it.
 The fix is to start the empty row's blockage at least 1.2 um west of each macro's corner, or to move such cells
-by a scripted ECO on the routed database. Neither was run.
+by a scripted ECO on the routed database. Run 9 made the second (record `Well spacing at the macros' corners and
+release 1.0 <well_spacing.rst>`_).
