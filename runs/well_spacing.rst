@@ -60,7 +60,7 @@ Sign-off
 --------
 
 A run of ``signoff run --record`` with size, placement, routing, power, slack, constrained, exceptions, bench and
-goals wrote the figures of this layout to ``runs/signoff.csv`` (setup +0.190 ns, hold +0.029 ns, 124.24 mW), since
+goals, from a checkout of commit 952bd09 on the same database, wrote the figures of this layout to ``runs/signoff.csv`` (setup +0.190 ns, hold +0.029 ns, 124.24 mW), since
 a release run compares with the record and cannot write it. The release run followed.
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit be4808c (the flow stages found up to date
