@@ -57,7 +57,7 @@ picture: $(FINAL_STAMP)
 	convert build/layout.png -colorspace Gray -colors 16 -depth 4 runs/layout.png
 
 # the project's own checks on the routed layout, each run even after another fails
-OWN_CHECKS = check-scan check-sites check-clocks check-topmetal2 check-four-state check-views
+OWN_CHECKS = check-scan check-sites check-clocks check-topmetal2 check-four-state check-views check-antenna
 own-checks: $(FINAL_STAMP)
 	mkdir -p $(FLOW_WORK)/own_checks
 	failed=0; \

@@ -101,3 +101,21 @@ check-clocks-bad:
 	  status=$$?; cat $(CLOCKS_WORK)/detached/check.log; test $$status -eq 1
 	grep -q '^over chan port skew' $(CLOCKS_WORK)/detached/check.log
 	tail -1 $(CLOCKS_WORK)/detached/check.log | grep -q '^FAIL clock figures'
+
+ANTENNA_WORK ?= build/antenna_strict
+ANTENNA_GDS ?= $(FLOW_RESULTS)/6_final.gds
+
+.PHONY: check-antenna check-antenna-bad
+
+# no antenna marker under the stricter copy of the kit's antenna deck
+check-antenna:
+	$(PYTHON_EXE) checks/antenna_strict.py $(ANTENNA_GDS) chlorite_cse $(ANTENNA_WORK)
+
+# one inverter whose input carries a 150 um2 Metal1 antenna, with a diode that only Metal2 joins, must fail from
+# Metal1 up, since the ratios add up over the layers
+check-antenna-bad:
+	mkdir -p $(ANTENNA_WORK)/bad
+	$(PYTHON_EXE) checks/antenna_strict.py --make-bad $(ANTENNA_WORK)/bad/antenna_bad.gds
+	$(PYTHON_EXE) checks/antenna_strict.py $(ANTENNA_WORK)/bad/antenna_bad.gds antenna_bad $(ANTENNA_WORK)/bad \
+	  > $(ANTENNA_WORK)/bad/check.log; status=$$?; cat $(ANTENNA_WORK)/bad/check.log; test $$status -eq 1
+	tail -1 $(ANTENNA_WORK)/bad/check.log | grep -qE '^FAIL strict antenna deck: [0-9]+ markers \(Ant\.b_Metal1 [0-9]+, '

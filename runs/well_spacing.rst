@@ -107,6 +107,22 @@ chains, 1,792 of 1,792 scripted registers at their sites, the clock figures (``c
 and ``fabric_clk`` 0.741 ns at the slow corner, port-register skew 0.044 ns), no TopMetal2 shape, the four-state
 run and the hand-off views.
 
+Antennas under a stricter deck
+------------------------------
+
+The kit's antenna deck takes a net as protected when any diode joins it, even one that only a higher metal
+reaches, so the lower metals' area during manufacture goes unjudged there. ``make check-antenna``
+(``checks/antenna_strict.py``) runs a copy of the deck, made at run time, that counts a diode only where the
+layers up to the one judged already join it. It was added after the release and run by hand on run 9's GDS, not
+within the release run::
+
+   PASS strict antenna deck: 0 markers in 31 rules on chlorite_cse
+
+It took 15.4 minutes. ``make check-antenna-bad`` builds one inverter whose input carries a 300 by 0.5 um Metal1
+strip and a protection diode that only Metal2 joins; the stricter copy fails it with 14 markers (Ant.b from
+Metal1 up, since the ratios add up over the layers), and the kit's deck, run once by hand on the same layout,
+gave none.
+
 Not checked
 -----------
 
