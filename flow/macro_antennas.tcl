@@ -1,4 +1,4 @@
-# Antenna diodes at the memories' inputs, on the routed database after the timing ECO.
+# Antenna protection of the memories' inputs, on the routed database after the timing ECO.
 #
 # The kit's antenna rule Ant.b limits the metal area that a gate collects during manufacture to 200 times its own
 # area, counted layer by layer over the part of the net that the layers made so far connect, and unless a diode
@@ -13,10 +13,11 @@
 # gets an sg13g2_antennanp on the free site nearest to the wires of its unprotected part, and the net is routed
 # again. The margin covers the difference between the LEF's gate area and the drawn gates and the macro's own
 # Metal1, which its LEF does not give (on run 12's A_ADDR[7] this reading gave 244.9 where the drawn layout gave
-# 246.2). After rerouting the inputs are read again: one at the limit stops the stage, and one left between the
-# margin and the limit is reported. The router joins a diode at Metal2 only where a free site lies beside the part:
-# in the pin channels the rows end 6 um short of the memory and are full, so a diode there may join only at a
-# higher metal.
+# 246.2). The router joins a diode at Metal2 only where a free site lies beside the part: in the pin channel of the
+# cell RAM the rows end 6 um short of the memory and are full, so a diode there joins only at a higher metal. An
+# input still at the margin after its diode also gets a buffer beside the pin (see the second remedy below). At
+# the end the inputs are read once more: one at the limit stops the stage, and one left between the margin and the
+# limit is reported.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_DB) $::env(ECO_SDC)
 source [file join [file dirname [info script]] eco_route.tcl]
@@ -28,6 +29,10 @@ set DIODE_MASTER sg13g2_antennanp
 # keep placement rows open only for the scripted capture registers, so the nearest free site can be some rows away;
 # whether the diode joined the pin's part of the net is read again after rerouting.
 set DIODE_REACH 30.0
+set BUFFER_MASTER sg13g2_buf_2
+# microns: the pin channel beside the cell RAM is 30 um wide with its rows blocked, so the nearest free site to a pin
+# there lies past the channel's far side or its end
+set BUFFER_REACH 40.0
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -48,7 +53,7 @@ proc read_pin_antenna {files} {
         ANTENNAGATEAREA - ANTENNAPARTIALMETALAREA {
           lassign $words kind area keyword layer
           if {$macro eq "" || $pin eq "" || $keyword ne "LAYER" || ![string is double -strict $area]} {
-            error "macro_diodes: cannot read '$line' in $file"
+            error "macro_antennas: cannot read '$line' in $file"
           }
           dict set areas $macro/$pin $kind $layer $area
         }
@@ -60,7 +65,7 @@ proc read_pin_antenna {files} {
 }
 set pin_areas [read_pin_antenna $::env(ADDITIONAL_LEFS)]
 if {[dict size $pin_areas] == 0} {
-  error "macro_diodes: no pin antenna areas in $::env(ADDITIONAL_LEFS)"
+  error "macro_antennas: no pin antenna areas in $::env(ADDITIONAL_LEFS)"
 }
 
 set METALS {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
@@ -107,7 +112,7 @@ proc net_items {net} {
       }
     }
     if {$metals eq ""} {
-      error "macro_diodes: no metal pin shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      error "macro_antennas: no metal pin shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     set box [$iterm getBBox]
     lappend items [list pin [tcl::mathfunc::min {*}$metals] [tcl::mathfunc::max {*}$metals] [$box xMin] [$box yMin] \
@@ -115,7 +120,7 @@ proc net_items {net} {
   }
   foreach item $items {
     if {[lindex $item 1] < 0 || [lindex $item 2] < 0} {
-      error "macro_diodes: a conductor of net [$net getName] is on a layer outside $::METALS"
+      error "macro_antennas: a conductor of net [$net getName] is on a layer outside $::METALS"
     }
   }
   return $items
@@ -221,7 +226,7 @@ proc pin_ratio {iterm pin_area} {
     }
   }
   if {$pin_index < 0} {
-    error "macro_diodes: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not among its net's conductors"
+    error "macro_antennas: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not among its net's conductors"
   }
   set gate ""
   set inside 0.0
@@ -285,7 +290,7 @@ proc pin_ratio {iterm pin_area} {
 
 set master [[ord::get_db] findMaster $DIODE_MASTER]
 if {$master eq "NULL"} {
-  error "macro_diodes: no master $DIODE_MASTER"
+  error "macro_antennas: no master $DIODE_MASTER"
 }
 
 # memory inputs whose Ant.b ratio reaches the given share of the limit, as {iterm net ratio wires-of-the-worst-part}
@@ -304,20 +309,20 @@ proc inputs_over {label share} {
       incr inputs
       set key [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
       if {![dict exists $::pin_areas $key ANTENNAGATEAREA]} {
-        error "macro_diodes: no gate area for $key in the LEF files"
+        error "macro_antennas: no gate area for $key in the LEF files"
       }
       lassign [pin_ratio $iterm [dict get $::pin_areas $key]] ratio wires
       if {$ratio >= $share * $::RATIO_LIMIT} {
-        puts [format "macro_diodes: %s, %s/%s on net %s, Ant.b ratio %.0f" $label [$inst getName] \
+        puts [format "macro_antennas: %s, %s/%s on net %s, Ant.b ratio %.0f" $label [$inst getName] \
           [[$iterm getMTerm] getName] [$net getName] $ratio]
         lappend over [list $iterm $net $ratio $wires]
       }
     }
   }
   if {$inputs == 0} {
-    error "macro_diodes: no memory inputs found"
+    error "macro_antennas: no memory inputs found"
   }
-  puts [format "macro_diodes: %s, %d of %d memory inputs at or above %.0f" $label [llength $over] $inputs \
+  puts [format "macro_antennas: %s, %d of %d memory inputs at or above %.0f" $label [llength $over] $inputs \
     [expr {$share * $::RATIO_LIMIT}]]
   return $over
 }
@@ -409,7 +414,7 @@ foreach target $targets {
   lassign $target iterm net _ratio wires
   set site [free_site_near $wires $master $DIODE_REACH]
   if {$site eq ""} {
-    error "macro_diodes: no free site within $DIODE_REACH um of net [$net getName]'s unprotected wires"
+    error "macro_antennas: no free site within $DIODE_REACH um of net [$net getName]'s unprotected wires"
   }
   lassign $site distance x y orient
   while {[$block findInst macro_diode_$index] ne "NULL"} {
@@ -420,7 +425,7 @@ foreach target $targets {
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
-  puts [format "macro_diodes: %s on net %s at (%.2f, %.2f) um, %.1f um from the pin's unprotected wires" \
+  puts [format "macro_antennas: %s on net %s at (%.2f, %.2f) um, %.1f um from the pin's unprotected wires" \
     [$diode getName] [$net getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
     [expr {$distance / double($dbu)}]]
 }
@@ -428,11 +433,54 @@ check_placement -verbose
 
 reroute_changed_nets $pins_before $::env(ECO_OUT)
 
-# the same reading on the new wires
-inputs_over "after, at the margin" $MARGIN
-if {[llength [inputs_over "after, at the limit" 1.0]] > 0} {
+# Second remedy, where a diode did not join the pin's part at a low metal: a buffer on the free site nearest to the
+# pin takes over the pin, so that the pin's part is the short wire from that buffer, and the long wire ends at the
+# buffer's input, a standard cell gate with no internal metal (a 0.21 um2 gate allows 43 um2, over 200 um of Metal2).
+# The buffer adds its delay to a path into the memory; the sign-off run judges the timing.
+set left [inputs_over "after the diodes" $MARGIN]
+if {[llength $left] > 0} {
+  set pins_before [net_pins]
+  remove_fillers
+  global_route -start_incremental
+  set buffer_master [[ord::get_db] findMaster $BUFFER_MASTER]
+  if {$buffer_master eq "NULL"} {
+    error "macro_antennas: no master $BUFFER_MASTER"
+  }
+  set index 0
+  foreach entry $left {
+    lassign $entry iterm net
+    set box [$iterm getBBox]
+    set site [free_site_near [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] $buffer_master $BUFFER_REACH]
+    if {$site eq ""} {
+      error "macro_antennas: no free site within $BUFFER_REACH um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign $site distance x y orient
+    while {[$block findInst macro_pin_buffer_$index] ne "NULL" || [$block findNet macro_pin_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $buffer_master macro_pin_buffer_$index]
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block macro_pin_net_$index]
+    $pin_net setSigType SIGNAL
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    puts [format "macro_antennas: %s drives %s/%s from (%.2f, %.2f) um, %.1f um from the pin" [$buffer getName] \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [expr {$distance / double($dbu)}]]
+  }
+  check_placement -verbose
+  reroute_changed_nets $pins_before $::env(ECO_OUT)_buffers
+}
+
+# the same reading on the final wires
+inputs_over "at the end, at the margin" $MARGIN
+if {[llength [inputs_over "at the end, at the limit" 1.0]] > 0} {
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)_failed.odb
-  error "macro_diodes: memory inputs reach the Ant.b limit after the diodes; the layout is in\
+  error "macro_antennas: memory inputs reach the Ant.b limit at the end; the layout is in\
     $::env(ECO_OUT)_failed.odb"
 }
 
