@@ -1,23 +1,9 @@
-# Antenna protection of the memories' inputs, on the routed database after the timing ECO.
-#
-# The kit's antenna rule Ant.b limits the metal area that a gate collects during manufacture to 200 times its own
-# area, counted layer by layer over the part of the net that the layers made so far connect, and unless a diode
-# joins that part. A memory input is a weak gate for this rule: its LEF gives 0.20 um2 of gate and already 10 to 12
-# um2 of Metal2 inside the macro (a ratio of 55 to 62 before any routing), so 28 um2 of routed wire, about 140 um of
-# Metal2, reach the limit. The router's antenna check passes such a net: the kit's LEF rules give a net with 0.16
-# um2 of diffusion a limit of 3,200, and the driver's drain is such a diffusion, even where the part that joins the
-# memory pin reaches the driver only through a higher metal. Run 12 had one: a hold delay cell's 170 um of Metal2 to
-# the cell RAM's A_ADDR[7] joined the driver only through Metal3, a ratio of 246 at Metal2 in the drawn layout.
-#
-# So every memory input whose Ant.b ratio, read on the routed wires as pin_ratio explains, reaches 90% of the limit
-# gets an sg13g2_antennanp on the free site nearest to the wires of its unprotected part, and the net is routed
-# again. The margin covers the difference between the LEF's gate area and the drawn gates and the macro's own
-# Metal1, which its LEF does not give (on run 12's A_ADDR[7] this reading gave 244.9 where the drawn layout gave
-# 246.2). The router joins a diode at Metal2 only where a free site lies beside the part: in the pin channel of the
-# cell RAM the rows end 6 um short of the memory and are full, so a diode there joins only at a higher metal. An
-# input still at the margin after its diode also gets a buffer beside the pin (see the second remedy below). At
-# the end the inputs are read once more: one at the limit stops the stage, and one left between the margin and the
-# limit is reported.
+# A memory input is a weak gate for the kit's antenna rule Ant.b (metal joined to a gate, layer by layer, over the
+# gate area, at most 200 unless a diode joins it by then). Its LEF gives 0.20 um2 of gate and 10 to 12 um2 of the
+# macro's own Metal2, so about 140 um of routed Metal2 reach the limit. The router's check passes such nets, since
+# the kit's LEF rules let the driver's drain protect the net even where the pin's part joins it only through a
+# higher metal. Every input read at 90% of the limit gets a diode on the nearest free site and, if that does not
+# help, a buffer beside the pin. An input at the limit at the end stops the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_DB) $::env(ECO_SDC)
 source [file join [file dirname [info script]] eco_route.tcl]
@@ -25,20 +11,15 @@ source [file join [file dirname [info script]] eco_route.tcl]
 set RATIO_LIMIT 200.0
 set MARGIN 0.9
 set DIODE_MASTER sg13g2_antennanp
-# microns: the farthest that a diode may stand from the wires that it protects. The pin channels beside the memories
-# keep placement rows open only for the scripted capture registers, so the nearest free site can be some rows away;
-# whether the diode joined the pin's part of the net is read again after rerouting.
+# um, since the rows of the pin channels hold only the capture registers
 set DIODE_REACH 30.0
 set BUFFER_MASTER sg13g2_buf_2
-# microns: the pin channel beside the cell RAM is 30 um wide with its rows blocked, so the nearest free site to a pin
-# there lies past the channel's far side or its end
 set BUFFER_REACH 40.0
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# gate and internal metal areas of each memory pin by layer, read from the memories' LEF files: a dict of
-# <macro>/<pin> -> {ANTENNAGATEAREA {layer area ...} ANTENNAPARTIALMETALAREA {layer area ...}}
+# gate and internal metal areas by pin and layer, from the memories' LEF files
 proc read_pin_antenna {files} {
   set areas [dict create]
   foreach file $files {
@@ -153,8 +134,7 @@ proc join_metal {a b} {
   return -1
 }
 
-# area of the union of rectangles {x0 y0 x1 y1} in database units, um2, so that the overlaps of a wire's segments
-# at its bends count once, as in the drawn layout
+# union area in um2, so that segments overlapping at bends count once
 proc union_area {rects} {
   set xs {}
   foreach rect $rects {
@@ -198,11 +178,9 @@ proc find_root {parents_name index} {
   return $index
 }
 
-# The Ant.b ratio of the kit's antenna rules at the memory pin `iterm`, as the stricter reading counts it: at each
-# metal from the pin's first gate layer up, the part of the net that the metals made so far join to the pin counts
-# that metal's area over the gate area, unless the part holds a cell's output or a diode; the pin's internal metal
-# and gate area come from the LEF. Returns the sum over the metals, the figure that Ant.b limits, and the wires
-# {x0 y0 x1 y1} of the unprotected part that adds the most to it.
+# Ant.b ratio at a memory pin. At each metal, the part of the net that the metals made so far join to the pin adds
+# that metal's area over the gate area, unless a cell output or a diode is in the part. Returns the sum and the
+# wires of the unprotected part that adds the most.
 proc pin_ratio {iterm pin_area} {
   set items [net_items [$iterm getNet]]
   set count [llength $items]
@@ -332,8 +310,7 @@ set pins_before [net_pins]
 remove_fillers
 global_route -start_incremental
 
-# Each diode goes on the free site nearest to the wires of the pin's unprotected part, so that the router can join
-# it to them on Metal1 or Metal2. Sites are free where no cell and no hard placement blockage lies; the fillers are out.
+# diodes on the free sites nearest the unprotected wires
 proc distance_to_wires {x y wires} {
   set best ""
   foreach wire $wires {
@@ -433,10 +410,8 @@ check_placement -verbose
 
 reroute_changed_nets $pins_before $::env(ECO_OUT)
 
-# Second remedy, where a diode did not join the pin's part at a low metal: a buffer on the free site nearest to the
-# pin takes over the pin, so that the pin's part is the short wire from that buffer, and the long wire ends at the
-# buffer's input, a standard cell gate with no internal metal (a 0.21 um2 gate allows 43 um2, over 200 um of Metal2).
-# The buffer adds its delay to a path into the memory; the sign-off run judges the timing.
+# Where the diode could only join at a higher metal, a buffer beside the pin takes it over. The long wire then ends
+# at the buffer's input, whose 0.21 um2 gate allows over 200 um of Metal2.
 set left [inputs_over "after the diodes" $MARGIN]
 if {[llength $left] > 0} {
   set pins_before [net_pins]
@@ -476,7 +451,7 @@ if {[llength $left] > 0} {
   reroute_changed_nets $pins_before $::env(ECO_OUT)_buffers
 }
 
-# the same reading on the final wires
+# final reading
 inputs_over "at the end, at the margin" $MARGIN
 if {[llength [inputs_over "at the end, at the limit" 1.0]] > 0} {
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)_failed.odb
