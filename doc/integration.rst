@@ -8,10 +8,10 @@ pins on Metal3 on its west and east edges and its supply pins on TopMetal1. The 
 pins from its own TopMetal2 grid, drives its clocks and times it from the views below. The function behind the
 pins is given in the specification and the interface specification.
 
-The figures in this manual come from run 12, the layout of release 1.1, signed off from a clean checkout of commit
-8af8c9a, whose views were committed in commit 6281e86. They were read from those views, from the clock figures
-of the same views build and from run 12's final database with its extracted parasitics, and from the release
-sign-off run.
+The figures in this manual come from run 14, the layout of release 1.1, signed off from a clean checkout of commit
+c6fc15c, whose views were committed in commit 8e40bcc. They were read from those views, from the clock
+figures of the same views build and from run 14's final database with its extracted parasitics, and from the
+release sign-off run.
 
 Views
 =====
@@ -68,9 +68,9 @@ pin order file must be at its place in the database, and the flow's pin placemen
 where a reordered copy of the file puts them. OpenSTA reads each Liberty file alone, with no warning, and its
 pins, directions, area, supply pins and nominal conditions must agree with the database. Its clock-to-output
 at every output, rising and falling, at a load of 10 fF, must lie within 1% or 5 ps (whichever is larger) of
-the path on the database with that corner's parasitics and no derates. On the views of commit 6281e86 against
-run 12's database the check passed, with 45 outputs (180 edges) compared at each corner and a worst difference of
-0.9 ps at the slow corner (``pkt_rspval`` falling) and 0.7 ps at the fast one (``scan_out[5]`` falling).
+the path on the database with that corner's parasitics and no derates. On the views of commit 8e40bcc against
+run 14's database the check passed, with 45 outputs (180 edges) compared at each corner and a worst difference of
+0.8 ps at the slow corner (``pkt_rspval`` rising) and 0.7 ps at the fast one (``scan_out[5]`` rising).
 ``make check-views-bad`` moves ``irq`` by one track in a copy of the LEF and of the pin order file, delays its
 rising clock-to-output in a copy of the fast Liberty by 50 ps, and removes the slow Liberty from another copy,
 and it passes only if the check fails on each.
@@ -83,7 +83,7 @@ Outline and orientation
    :widths: 50 50
 
    * - Item
-     - Run 12 (commit 6993e42)
+     - Run 14 (commit 315711a)
    * - Outline (LEF ``SIZE``, origin at the lower left corner)
      - 2,092.32 x 1,394.82 um
    * - Area (Liberty ``area``)
@@ -172,13 +172,13 @@ every strap held at the supply.
 
    * - Supply figure
      - Requirement or share
-     - Run 12
+     - Run 14
    * - Static IR drop, whole path to the cells
      - 3% a rail
      -
    * - Drop inside the block, from its TopMetal1 pins
      -
-     - 0.047% (0.56 mV), worst rail
+     - 0.046% (0.56 mV), worst rail
    * - Drop left to the chip, up to the TopMetal1 pins
      - 3% less the block's share
      - 2.95%
@@ -194,14 +194,14 @@ Clocks
 
 Each clock pin drives the root of the block's own tree. The RTL has thirteen clock gates (``sg13g2_slgcp_1``), and
 before the tree is built each is split by location into copies that stand beside their registers, one for each
-group of at most 64 registers within 300 um (specification, section Clock tree and utilization targets). Run 12
+group of at most 64 registers within 300 um (specification, section Clock tree and utilization targets). Run 14
 has 240 gate cells, the thirteen gates and 227 copies, which share their gate's enable and test enable. The main
 tree reaches the copies like any other sink, and the SRAM clocks are balanced with the registers.
 
 The insertion delay and the skew below are measured from an ideal edge at the clock pin to the rising edge at
 every register and SRAM clock pin, each arrival taken midway between its early and late value, with the
 extracted parasitics of that corner and that corner alone loaded. They are the clock figures of the views build
-of run 12 (commit 6993e42).
+of run 14 (commit 315711a).
 
 .. list-table::
    :header-rows: 1
@@ -217,29 +217,29 @@ of run 12 (commit 6993e42).
      - slow
      - 9,052
      - 2.202 ns
-     - 1.907 to 2.547 ns
-     - 0.640 ns
+     - 1.909 to 2.549 ns
+     - 0.639 ns
    * - ``core_clk``
      - fast
      - 9,052
      - 0.869 ns
-     - 0.763 to 1.005 ns
-     - 0.242 ns
+     - 0.764 to 1.005 ns
+     - 0.241 ns
    * - ``fabric_clk``
      - slow
      - 392
-     - 0.697 ns
-     - 0.671 to 0.922 ns
+     - 0.698 ns
+     - 0.672 to 0.923 ns
      - 0.252 ns
    * - ``fabric_clk``
      - fast
      - 392
      - 0.281 ns
-     - 0.272 to 0.362 ns
+     - 0.272 to 0.363 ns
      - 0.091 ns
 
 Timed with the block's SDC, which drives each clock pin through an ``sg13g2_buf_4``, the mean insertion delay at
-the slow corner is 2.410 ns for ``core_clk`` and 0.840 ns for ``fabric_clk`` on run 12's database, against the
+the slow corner is 2.411 ns for ``core_clk`` and 0.841 ns for ``fabric_clk`` on run 14's database, against the
 specification's limits of 3.0 ns and 2.0 ns. The specification limits the spread only at the port registers.
 
 The chip's tree must reach the block's clock pins early by the block's insertion delay, so that the registers of
@@ -269,7 +269,7 @@ pin's ``capacitance`` is the block's own wire, so the chip's load adds to it.
      - Fast corner
    * - ``chan_ready`` clock-to-output
      - ``core_clk``
-     - 2.93 to 2.95 ns
+     - 2.94 to 2.95 ns
      - 1.15 to 1.16 ns
    * - ``irq`` clock-to-output
      - ``core_clk``
@@ -277,7 +277,7 @@ pin's ``capacitance`` is the block's own wire, so the chip's load adds to it.
      - 1.20 to 1.21 ns
    * - ``pkt_*`` clock-to-output
      - ``fabric_clk``
-     - 1.22 to 1.51 ns
+     - 1.23 to 1.51 ns
      - 0.49 to 0.58 ns
    * - ``chan_valid``, ``chan_data`` setup, hold
      - ``core_clk``
@@ -286,13 +286,13 @@ pin's ``capacitance`` is the block's own wire, so the chip's load adds to it.
    * - ``frame_*`` setup, hold
      - ``core_clk``
      - -0.96 ns, 1.62 ns
-     - -0.39 ns, 0.66 ns
+     - -0.39 ns, 0.67 ns
    * - ``pkt_*`` inputs setup, hold
      - ``fabric_clk``
      - 4.16 ns, 0.38 ns
      - 1.34 ns, 0.15 ns
 
-The figures are read from the Liberty views of run 12. The clock-to-output figures are at 10 fF of load beyond
+The figures are read from the Liberty views of run 14. The clock-to-output figures are at 10 fF of load beyond
 the pin's own capacitance and relative to the edge at the clock pin, and the setup and hold figures are the
 largest of their group. The long setup of the packet inputs is that of ``pkt_rspack``, which also drives the
 load enable of the response register (specification, section Port budgets).
@@ -302,8 +302,8 @@ Port budgets
 
 The SDC of each mode is the block's SDC as OpenSTA reads it in that mode at the slow corner, written out again with
 every port named. A port delay counts from the clock's arrival at a reference register of the block, the register
-nearest the mean insertion delay at the slow corner (``u_regs/rsp_words[290]`` for ``core_clk``,
-``u_pkt/f_req_words[260]`` for ``fabric_clk`` in run 12), so it is the part of the cycle left to the chip when the
+nearest the mean insertion delay at the slow corner (``u_det1/im_fast[5]`` for ``core_clk``,
+``u_pkt/f_req_words[260]`` for ``fabric_clk`` in run 14), so it is the part of the cycle left to the chip when the
 chip's registers are balanced with the block's.
 
 .. list-table::
@@ -393,7 +393,7 @@ clocks and is timed in the ``func`` mode.
 
    * - Chain
      - Clock
-     - Flops in run 12
+     - Flops in run 14
      - Pins
    * - 0 to 6
      - ``core_clk``
@@ -425,7 +425,7 @@ block's router placed on the net.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Pins in run 12
+   * - Pins in run 14
      - ``ANTENNAGATEAREA``
      - ``ANTENNADIFFAREA``
    * - 146 inputs to one hold delay cell
@@ -451,8 +451,10 @@ block's router placed on the net.
      - 0.7086, 1.4136 um\ :sup:`2`
 
 With these the chip's antenna check sees the block's gates and diodes on nets that cross its edge. The LEF gives
-no ``ANTENNAPARTIALMETALAREA``, so the metal of such a net inside the block is not counted. In run 12 the router's
-antenna check after the last ECO stage found no violation, and sign-off's antenna check passed.
+no ``ANTENNAPARTIALMETALAREA``, so the metal of such a net inside the block is not counted. Inside the block the
+SRAM inputs are protected by the flow's last routing stage with diodes and, where a diode cannot join, a buffer
+beside the pin. In run 14 the router's antenna check after that stage found no violation, sign-off's antenna check
+passed, and the stricter antenna deck found no marker on the GDS.
 
 Open items
 ==========

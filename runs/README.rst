@@ -151,11 +151,33 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - 0 (router), 0 (DRC deck)
      - 73,237
      - 1,494,232
-     - the same record; shared ties and a buf_4 root, release 1.1
+     - the same record; shared ties and a buf_4 root
+   * - 13
+     - 8e7bcba
+     - GDS after a diode stage on run 12's routed database
+     - +0.162
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0 (router)
+     - 73,237
+     - 1,494,232
+     - `Antenna protection of the memory inputs <memory_antennas.rst>`_
+   * - 14
+     - 315711a
+     - GDS after the antenna stage, ``make signoff`` with ``--release`` from c6fc15c
+     - +0.145
+     - 0
+     - +0.022 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 73,237
+     - 1,494,232
+     - the same record; a buffer beside the pin where a diode cannot join, release 1.1
 
 The model's detector study is recorded in `Detector timing study <detector_study.rst>`_, since it changed the RTL.
-The layout picture ``layout.png`` shows run 12's final layout. The setup, TNS and hold figures of runs 5, 8, 9 and
-12 are sign-off's, on its extracted parasitics; run 6's are the flow's at global routing, after its repair, run 7's
-the flow's on the extracted wires after its first ECO round, run 10's the flow's on the extracted wires before its
-second ECO round's repair, and run 11's the flow's estimate at global routing. Power and area by run are in the
-record of runs 10 to 12.
+The layout picture ``layout.png`` shows run 14's final layout. The setup, TNS and hold figures of runs 5, 8, 9, 12
+and 14 are sign-off's, on its extracted parasitics; run 6's are the flow's at global routing, after its repair, run
+7's the flow's on the extracted wires after its first ECO round, run 10's the flow's on the extracted wires before
+its second ECO round's repair, run 11's the flow's estimate at global routing, and run 13's the flow's on the
+extracted wires after its last stage. Power and area by run are in the record of runs 10 to 12.

@@ -108,6 +108,41 @@ The stricter deck on run 14's GDS: ``PASS strict antenna deck: 0 markers in 31 r
 (``make check-antenna``, 16 minutes at 4 threads). The stage took 18 minutes at 6 threads, most of it the two
 detailed routing passes, and gave a database identical byte for byte when run again.
 
+Release
+-------
+
+Commit bcfb442 shortened the stage's comments, and the stage and the final stage, run again in ``build/flow14``,
+gave the same database byte for byte. The ``--record`` run on it wrote ``runs/signoff.csv`` (commit c6fc15c), and
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of c6fc15c gave::
+
+   PASS  antenna      1 of 1 items passed, 1099 s
+   PASS  drc          3 of 3 items passed, 1771 s
+   PASS  lvs          11 of 11 items passed, 1432 s
+   SIGNOFF PASS chlorite_cse: 31 passed; not applicable: frozen, levels, faults
+   PASS check-antenna: PASS strict antenna deck: 0 markers in 31 rules on chlorite_cse
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12
+     - Run 14
+   * - Setup, slow corner
+     - +0.148 ns
+     - +0.145 ns
+   * - Hold, slow, typical and fast corners
+     - +0.124, +0.068, +0.022 ns
+     - +0.124, +0.067, +0.022 ns
+   * - Power at the workload, clock share
+     - 79.48 mW, 21.95 mW
+     - 79.48 mW, 21.95 mW
+   * - Cell area
+     - 1,262,812 um\ :sup:`2`
+     - 1,262,848 um\ :sup:`2`
+   * - Stricter antenna deck
+     - 12 markers
+     - none
+
 Weaknesses
 ----------
 
