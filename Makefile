@@ -12,7 +12,7 @@ SIGNOFF_OUT = build/signoff
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TESTS = workload hypotheses settings offset aligned candidates deferred_reset resolve_reset reset_core reset_fabric reset_both port
 
-.PHONY: cases study sim bench early ci picture check-lanes own-checks clock-power stage-cells
+.PHONY: cases study sim bench early ci picture check-lanes own-checks clock-power stage-cells skew-trace
 
 # test cases from the reference model
 cases:
@@ -65,6 +65,10 @@ clock-power:
 # cells and area by class at every stage
 stage-cells: $(FINAL_STAMP)
 	STAGE_RESULTS=$(FLOW_RESULTS) STAGE_OUT=$(FLOW_WORK)/stage_cells.tsv openroad -no_init -no_splash -exit flow/stage_cells.tcl
+
+# where the stream port's register skew comes from, at the slow corner (a report)
+skew-trace: $(FINAL_STAMP)
+	FLOW_RESULTS=$(FLOW_RESULTS) SKEW_OUT=$(FLOW_WORK)/port_skew openroad -no_init -no_splash -exit flow/port_skew_trace.tcl
 
 # the project's own checks on the routed layout, each run even after another fails
 OWN_CHECKS = check-scan check-sites check-clocks check-topmetal2 check-four-state check-views check-antenna

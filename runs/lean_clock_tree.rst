@@ -264,6 +264,46 @@ drop 0.047%. Six of the seven own checks passed; the stricter antenna deck faile
 Both markers of each layer lie on gates inside the cell RAM at (1,982.3 to 1,984.9, 487.5) um, near its pins
 ``A_ADDR[6]`` and ``A_ADDR[7]``, which SRAM hold delay cells drive. The cause was not traced, and no fix was run.
 
+Port-register skew of run 14
+----------------------------
+
+Release 1.1's own port-register skew at the slow corner is 0.266 ns (release 1.0: 0.050 ns) against the 0.30 ns
+limit, on the stream port: the 130 registers that capture ``chan_valid`` and ``chan_data`` or drive
+``chan_ready``. ``make skew-trace`` (``flow/port_skew_trace.tcl``) on run 14's final database with the slow corner's
+flow extraction gives the cause. The port's registers hang from 33 leaf buffers under eight buffers of the level above
+the leaves (``clkbuf_6_*``); 112 of them are clocked between 2.400 and 2.581 ns, and the 18 under ``clkbuf_6_6__f_core_clk_regs``
+at 2.659 to 2.665 ns. That buffer is a ``buf_4`` with six leaves: four on the west edge at x = 43 to
+54 um, one 250 um east of it and one 300 um south::
+
+   clkbuf_4_1_0_core_clk_regs sg13g2_buf_8 4 0.090 2.042
+   clkbuf_6_6__f_core_clk_regs sg13g2_buf_4 6 0.342 2.454
+   clkbuf_leaf_46_core_clk_regs sg13g2_buf_4 8 0.093 2.795
+   clkbuf_6_6__f_core_clk_regs at (241.9, 797.6) um drives:
+     clkbuf_leaf_46_core_clk_regs at (53.8, 918.5) um
+     clkbuf_leaf_45_core_clk_regs at (42.7, 850.5) um
+     clkbuf_leaf_44_core_clk_regs at (47.0, 782.5) um
+     clkbuf_leaf_43_core_clk_regs at (49.9, 733.3) um
+     clkbuf_leaf_42_core_clk_regs at (493.4, 858.1) um
+     clkbuf_leaf_8_core_clk_regs at (326.4, 502.7) um
+
+(cell, type, fanout, output slew and late arrival in ns). Its output slew is 342 ps at the slow corner, where
+``clkbuf_6_1__f_core_clk_regs`` above the earliest registers gives 128 ps, so it takes 0.40 ns instead of 0.21 to
+0.24 ns, and its slow edge adds about 0.10 ns in each leaf below it. It is the slowest of the tree's 1,919 buffers at that corner; 14 give more than 200 ps, all of them
+buf_4: twelve at the ``clkbuf_6_*`` level, the root buffer of ``fabric_clk`` (221 ps) and the ``core_clk`` branch
+``clkbuf_4_11__f_core_clk`` (235 ps)::
+
+   clock buffers 1919 by output slew: 0-50 ps 128 50-100 ps 1515 100-150 ps 232 150-200 ps 30 200-250 ps 11
+   250-300 ps 2 >=300 ps 1
+
+The tree builder chose ``buf_4`` for these buffers from the list it was given; why its estimate of their load
+fell short was not traced. With that one buffer made ``buf_8`` in a timing what-if on the same wires (neither placed nor routed), its
+slew falls to 177 ps and the port's skew to 0.181 ns, where the next-latest leaves (2.581 ns) set it::
+
+   with clkbuf_6_6__f_core_clk_regs as sg13g2_buf_8: output slew 0.177 ns, skew 0.181 ns (2.400 to 2.581)
+
+A release that needs more margin would size the ``clkbuf_6_*`` buffers to their load after the tree (those
+above 200 ps at the slow corner up to ``buf_8``). It was not built: run 14 meets the limit and is released.
+
 Not checked
 -----------
 
