@@ -31,7 +31,7 @@ sim:
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  > build/sim/build.log
 	for test in $(TESTS); do \
-	  build/sim/obj/sim +test=$$test +period_ns=7.52 > build/sim/$$test.log 2>&1; \
+	  build/sim/obj/sim +test=$$test +period_ns=6.667 > build/sim/$$test.log 2>&1; \
 	  printf '%-16s %s\n' $$test "$$(tail -1 build/sim/$$test.log)"; \
 	done
 

@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.52,
-      "target_ns": 7.52
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "fabric_clk",

@@ -6,7 +6,8 @@ set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-set core_period 7.52
+# release 1.2's speed grade: core_clk at 150 MHz
+set core_period 6.667
 set fabric_period 15.15
 if {$mode eq "shift"} {
   set core_period 40.0
@@ -76,6 +77,10 @@ if {$mode eq "shift"} {
 
 } else {
 
+  # The port budgets stay in ns as the specification's limits give them, since the neighbours' delays do not shrink
+  # with this block's clock: at 6.667 ns the stream's 4.89 ns is 73% of the core period, the frame inputs' 3.76 ns
+  # 56% and the interrupt's 3.38 ns 51% (they were 65%, 50% and 45% of 7.52 ns).
+
   # channelizer stream, west edge
   set_input_delay {*}$core_outside -max 4.89 [get_ports {chan_valid chan_data[*]}]
   set_input_delay {*}$core_outside -min 0.0 [get_ports {chan_valid chan_data[*]}]
@@ -110,8 +115,8 @@ if {$mode eq "shift"} {
 
 # The clocks are asynchronous. Every crossing is a two-flop synchronizer or mailbox data held while a synchronized
 # toggle settles, so its delay is bounded to one core period rather than cut.
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 6.667 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # hold has no meaning between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
@@ -119,7 +124,7 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # The resets assert asynchronously and deassert through each domain's own synchronizer, so the pins are bounded to
 # one core period rather than timed to a clock.
-set_max_delay 7.52 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay 6.667 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 
 # an asynchronous pin has no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

@@ -11,7 +11,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(FLOW_DIR)/chlorite_cse.sdc
 
 # the SDC sets its periods from a variable, so the mapping period is given here
-export ABC_CLOCK_PERIOD_IN_PS = 7520
+export ABC_CLOCK_PERIOD_IN_PS = 6667
 
 # memories, from the kit
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
