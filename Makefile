@@ -12,7 +12,7 @@ SIGNOFF_OUT = build/signoff
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TESTS = workload hypotheses settings offset aligned candidates deferred_reset resolve_reset reset_core reset_fabric reset_both port
 
-.PHONY: cases study sim bench early ci picture check-lanes own-checks clock-power stage-cells skew-trace
+.PHONY: cases study sim bench early ci picture check-lanes own-checks clock-power stage-cells skew-trace unit-paths picture-units
 
 # test cases from the reference model
 cases:
@@ -56,6 +56,14 @@ picture: $(FINAL_STAMP)
 	  openroad -no_init -no_splash flow/picture.tcl
 	convert build/layout.png -colorspace Gray -colors 16 -depth 4 runs/layout.png
 
+# standard cells coloured by unit, from the final database already in the flow folder. The target never starts the
+# flow, so an older run's folder can be drawn.
+picture-units:
+	mkdir -p build/picture_units
+	PICTURE_DB=$(FLOW_RESULTS)/6_final.odb PICTURE_MVG=build/picture_units/placement_units.mvg \
+	  openroad -no_init -no_splash -threads 2 -exit flow/picture_units.tcl
+	convert -limit thread 2 mvg:build/picture_units/placement_units.mvg -strip PNG8:runs/placement_units.png
+
 # power by part of the clock network, on the sign-off run's database with its typical parasitics and activity
 clock-power:
 	POWER_DB=$(SIGNOFF_RUN)/layout/final.odb POWER_SPEF=$(SIGNOFF_RUN)/parasitics/typ_1p20V_25C.spef \
@@ -69,6 +77,16 @@ stage-cells: $(FINAL_STAMP)
 # where the stream port's register skew comes from, at the slow corner (a report)
 skew-trace: $(FINAL_STAMP)
 	FLOW_RESULTS=$(FLOW_RESULTS) SKEW_OUT=$(FLOW_WORK)/port_skew openroad -no_init -no_splash -exit flow/port_skew_trace.tcl
+
+# worst setup path of each unit at a stage's database, slow corner, with the stream and memory paths (a report):
+# make unit-paths UNIT_STAGE=3_place (or 4_cts, 5_1_grt)
+UNIT_STAGE ?= 3_place
+unit-paths:
+	test -f $(FLOW_RESULTS)/$(UNIT_STAGE).odb
+	$(ECO_RUN)/unit_paths.tcl RUN_LOG_NAME_STEM=unit_paths_$(UNIT_STAGE) UNIT_STAGE=$(UNIT_STAGE) \
+	  UNIT_CLOCKS=$(if $(filter 3_%,$(UNIT_STAGE)),ideal,propagated) \
+	  UNIT_GUIDES=$(if $(filter 5_%,$(UNIT_STAGE)),$(FLOW_RESULTS)/route.guide) UNIT_OUT=$(FLOW_WORK)/unit_paths_$(UNIT_STAGE).tsv
+	test -s $(FLOW_WORK)/unit_paths_$(UNIT_STAGE).tsv
 
 # the project's own checks on the routed layout, each run even after another fails
 OWN_CHECKS = check-scan check-sites check-clocks check-topmetal2 check-four-state check-views check-antenna

@@ -176,8 +176,9 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - the same record; a buffer beside the pin where a diode cannot join, release 1.1
 
 The model's detector study is recorded in `Detector timing study <detector_study.rst>`_, since it changed the RTL.
-The layout picture ``layout.png`` shows run 14's final layout. The setup, TNS and hold figures of runs 5, 8, 9, 12
-and 14 are sign-off's, on its extracted parasitics; run 6's are the flow's at global routing, after its repair, run
-7's the flow's on the extracted wires after its first ECO round, run 10's the flow's on the extracted wires before
-its second ECO round's repair, run 11's the flow's estimate at global routing, and run 13's the flow's on the
-extracted wires after its last stage. Power and area by run are in the record of runs 10 to 12.
+The layout picture ``layout.png`` shows run 14's final layout, and ``placement_units.png`` its standard cells by
+unit. The setup, TNS and hold figures of runs 5, 8, 9, 12 and 14 are sign-off's, on its extracted parasitics; run
+6's are the flow's at global routing, after its repair, run 7's the flow's on the extracted wires after its first
+ECO round, run 10's the flow's on the extracted wires before its second ECO round's repair, run 11's the flow's
+estimate at global routing, and run 13's the flow's on the extracted wires after its last stage. Power and area by
+run are in the record of runs 10 to 12.
