@@ -38,6 +38,8 @@ check-topmetal2-bad:
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/chlorite_cse/base
 SITES_FILE ?= $(FLOW_RESULTS)/scripted_sites.tsv
+SPARES_FILE ?= $(FLOW_RESULTS)/spare_cells.tsv
+SITES_DB ?= $(FLOW_RESULTS)/6_final.odb
 SITES_WORK ?= build/scripted_sites
 CLOCKS_WORK ?= build/clock_figures
 CLOCKS = FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_init -no_splash -exit checks/clock_figures.tcl
@@ -45,23 +47,23 @@ SITES = openroad -python -no_init -no_splash checks/scripted_sites.py
 
 .PHONY: check-sites check-sites-bad check-clocks check-clocks-bad
 
-# every scripted register at its scripted site, fixed, in the routed database
+# every scripted register and every spare at its scripted site, fixed, in the routed database
 check-sites:
-	$(SITES) $(SITES_FILE) $(FLOW_RESULTS)/6_final.odb
+	$(SITES) $(SITES_FILE) $(SPARES_FILE) $(SITES_DB)
 
-# a sites file with no entry, one short of its last entry, and the routed database with the first listed register
-# one site east
+# a sites file with no entry, one short of its last entry, the routed database with the first listed register one
+# site east, a spare list with its first spare one site (480 dbu) east, and no spare list
 check-sites-bad:
 	mkdir -p $(SITES_WORK)
 	head -1 $(SITES_FILE) > $(SITES_WORK)/header_only.tsv
-	$(SITES) $(SITES_WORK)/header_only.tsv $(FLOW_RESULTS)/6_final.odb > $(SITES_WORK)/header_only.log; \
+	$(SITES) $(SITES_WORK)/header_only.tsv $(SPARES_FILE) $(SITES_DB) > $(SITES_WORK)/header_only.log; \
 	  status=$$?; cat $(SITES_WORK)/header_only.log; test $$status -eq 1
 	tail -1 $(SITES_WORK)/header_only.log | grep -q '^FAIL scripted sites: .* lists no instance'
 	sed '$$d' $(SITES_FILE) > $(SITES_WORK)/short.tsv
-	$(SITES) $(SITES_WORK)/short.tsv $(FLOW_RESULTS)/6_final.odb > $(SITES_WORK)/short.log; \
+	$(SITES) $(SITES_WORK)/short.tsv $(SPARES_FILE) $(SITES_DB) > $(SITES_WORK)/short.log; \
 	  status=$$?; cat $(SITES_WORK)/short.log; test $$status -eq 1
 	grep -q '^not listed' $(SITES_WORK)/short.log
-	printf '%s\n' 'read_db $(FLOW_RESULTS)/6_final.odb' \
+	printf '%s\n' 'read_db $(SITES_DB)' \
 	  'set block [ord::get_db_block]' \
 	  'set inst [$$block findInst [string map {[ \\[ ] \\]} $$::env(MOVED)]]' \
 	  'set site [[[lindex [$$block getRows] 0] getSite] getWidth]' \
@@ -71,9 +73,17 @@ check-sites-bad:
 	  '$$inst setPlacementStatus FIRM' \
 	  'write_db $(SITES_WORK)/moved.odb' > $(SITES_WORK)/move_register.tcl
 	MOVED="$$(sed -n 2p $(SITES_FILE) | cut -f1)" openroad -no_init -no_splash -exit $(SITES_WORK)/move_register.tcl
-	$(SITES) $(SITES_FILE) $(SITES_WORK)/moved.odb > $(SITES_WORK)/moved.log; \
+	$(SITES) $(SITES_FILE) $(SPARES_FILE) $(SITES_WORK)/moved.odb > $(SITES_WORK)/moved.log; \
 	  status=$$?; cat $(SITES_WORK)/moved.log; test $$status -eq 1
 	grep -qF "moved: $$(sed -n 2p $(SITES_FILE) | cut -f1) " $(SITES_WORK)/moved.log
+	awk -F '\t' -v OFS='\t' 'NR == 2 {$$3 += 480} {print}' $(SPARES_FILE) > $(SITES_WORK)/spare_east.tsv
+	$(SITES) $(SITES_FILE) $(SITES_WORK)/spare_east.tsv $(SITES_DB) > $(SITES_WORK)/spare_east.log; \
+	  status=$$?; cat $(SITES_WORK)/spare_east.log; test $$status -eq 1
+	grep -qF "moved spare: $$(sed -n 2p $(SPARES_FILE) | cut -f1) " $(SITES_WORK)/spare_east.log
+	rm -f $(SITES_WORK)/no_spares.tsv
+	$(SITES) $(SITES_FILE) $(SITES_WORK)/no_spares.tsv $(SITES_DB) > $(SITES_WORK)/no_spares.log; \
+	  status=$$?; cat $(SITES_WORK)/no_spares.log; test $$status -eq 1
+	tail -1 $(SITES_WORK)/no_spares.log | grep -q '^FAIL scripted sites: no spare list at '
 
 # utilization, insertion delay and port register skew, each corner in its own session
 check-clocks:

@@ -12,6 +12,9 @@ WEST_BAND_SHARE = 350.0 / 1600.0
 RING = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 TABLE = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+SPARE_REACH_UM = 150.0
+SPARE_GATES = {"nand2": "sg13g2_nand2_1", "nor2": "sg13g2_nor2_1", "inv": "sg13g2_inv_1", "mux2": "sg13g2_mux2_1",
+               "xor2": "sg13g2_xor2_1", "a21oi": "sg13g2_a21oi_1", "buf": "sg13g2_buf_2"}
 
 # pins north to south on each edge
 WEST_PINS = (["chan_valid", "chan_ready"] + [f"chan_data[{bit}]" for bit in range(128)]
@@ -323,6 +326,60 @@ if chains != 8:
     fail(f"{chains} scan chains, expected 8")
 else:
     print(f"scan: {len(flops)} scan flops in 8 chains")
+
+# spare groups: the fixed mix, fixed, all but the flop kept from repair
+groups = {}
+reset_flops = {}
+for inst in block.getInsts():
+    spare = re.fullmatch(r"spare_(\d+)_(\w+)", inst.getName())
+    if spare:
+        groups.setdefault(int(spare.group(1)), {})[spare.group(2)] = inst
+    elif inst.getMaster().getName().startswith("sg13g2_sdfr"):
+        reset_flops[inst.getMaster().getName()] = reset_flops.get(inst.getMaster().getName(), 0) + 1
+mix = dict(SPARE_GATES, flop=max(reset_flops, key=reset_flops.get) if reset_flops else "no reset flop")
+centres = []
+for number, members in sorted(groups.items()):
+    found = {kind: inst.getMaster().getName() for kind, inst in members.items()}
+    wrong = [f"{kind} {found.get(kind, 'missing')}" for kind in sorted(set(mix) | set(found))
+             if found.get(kind) != mix.get(kind)]
+    if wrong:
+        fail(f"spare group {number} is not the mix: {', '.join(wrong)}")
+    for kind, inst in members.items():
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            fail(f"spare {inst.getName()} is {inst.getPlacementStatus()}, not fixed")
+        if inst.isDoNotTouch() != (kind != "flop"):
+            fail(f"spare {inst.getName()} is {'' if inst.isDoNotTouch() else 'not '}kept from repair")
+    boxes = [box_um(inst.getBBox()) for inst in members.values()]
+    centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                    (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+
+# every movable cell within reach of a group. Ties are left out, since a change rewires a tie's loads and never the
+# tie. So are the fixed registers, whose distance is only printed: the east end of the south-east ring's capture
+# registers, under the cell RAM, lies over 160 um from the nearest site that a group may take.
+if centres:
+    worst = {"movable": (0.0, ""), "fixed": (0.0, "")}
+    far = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if (master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL")
+                or master.getName().startswith("sg13g2_tie") or inst.getName().startswith("spare_")):
+            continue
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) / 2 / dbu
+        y = (box.yMin() + box.yMax()) / 2 / dbu
+        nearest = min(math.hypot(x - centre[0], y - centre[1]) for centre in centres)
+        kind = "fixed" if inst.isFixed() else "movable"
+        if nearest > worst[kind][0]:
+            worst[kind] = (nearest, inst.getName())
+        if kind == "movable" and nearest > SPARE_REACH_UM:
+            far.append(inst.getName())
+    print(f"spares: {len(groups)} groups, {sum(len(members) for members in groups.values())} cells; farthest movable "
+          f"cell {worst['movable'][0]:.1f} um from a group ({worst['movable'][1]}), farthest fixed register "
+          f"{worst['fixed'][0]:.1f} um ({worst['fixed'][1]})")
+    if far:
+        fail(f"{len(far)} cells are more than {SPARE_REACH_UM:.0f} um from a spare group, first {far[0]}")
+else:
+    fail("no spare cell groups")
 
 if failures:
     # openroad's interpreter prints a traceback for sys.exit, so the process ends here directly

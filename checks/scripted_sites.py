@@ -7,6 +7,8 @@ import odb
 
 GROUPS = ("lanes", "broadcast", "detectors", "capture")
 HEADER = ["instance", "orient", "x_dbu", "y_dbu"]
+SPARE_HEADER = ["instance", "master", "x_dbu", "y_dbu", "orient"]
+SPARE_NAME = re.compile(r"^spare_\d+_\w+$")
 SHOWN = 10
 
 # the register names that flow/bit_columns.tcl places, in its order
@@ -15,7 +17,7 @@ PATTERNS = (
     ("broadcast", re.compile(r"^u_corr\W(?:.*\W)?broadcast(?:_data)?\[(\d+)\]")),
     ("detectors", re.compile(r"^u_det(\d)\W(?:.*\W)?(im_acc|pwr_acc|im_fast|pwr_fast)\[(\d+)\]")),
 )
-CAPTURED = ("u_ring0", "u_ring1", "u_ring2", "u_ring3", "u_ring4", "u_ring5", "u_cand_ram")
+CAPTURED = ("u_ring0", "u_ring1", "u_ring2", "u_ring3", "u_ring4", "u_ring5", "u_cand_ram", "u_cell_ram")
 
 
 def finish(passed, message):
@@ -60,6 +62,26 @@ def read_sites(path):
     return sites
 
 
+def read_spares(path):
+    if not os.path.isfile(path):
+        finish(False, f"scripted sites: no spare list at {path}")
+    with open(path) as spares_file:
+        lines = spares_file.read().splitlines()
+    if not lines or lines[0].split("\t") != SPARE_HEADER:
+        finish(False, f"scripted sites: {path} does not start with the header {' '.join(SPARE_HEADER)}")
+    spares = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 5 or not re.fullmatch(r"-?\d+", fields[2]) or not re.fullmatch(r"-?\d+", fields[3]):
+            finish(False, f"scripted sites: {path} line {number} is not instance, master, x_dbu, y_dbu, orient: {line!r}")
+        if fields[0] in spares:
+            finish(False, f"scripted sites: {path} line {number} lists {fields[0]} a second time")
+        spares[fields[0]] = (fields[1], fields[4], int(fields[2]), int(fields[3]))
+    if not spares:
+        finish(False, f"scripted sites: {path} lists no spare")
+    return spares
+
+
 def scripted_registers(block):
     found = {group: set() for group in GROUPS}
     for inst in block.getInsts():
@@ -68,7 +90,7 @@ def scripted_registers(block):
             if group:
                 found[group].add(unescaped(inst))
 
-    # capture registers: every flop that a ring's data output drives
+    # capture registers: every flop that a macro's data output drives
     rings = {}
     for inst in block.getInsts():
         wrapper = re.match(r"(u_\w+?)\W", inst.getName())
@@ -93,10 +115,11 @@ def report(kind, names):
         print(f"{kind}: and {len(names) - SHOWN} more")
 
 
-if len(sys.argv) != 3:
-    finish(False, "scripted sites: usage scripted_sites.py SITES_FILE DATABASE")
-sites_path, odb_path = sys.argv[1], sys.argv[2]
+if len(sys.argv) != 4:
+    finish(False, "scripted sites: usage scripted_sites.py SITES_FILE SPARES_FILE DATABASE")
+sites_path, spares_path, odb_path = sys.argv[1:]
 sites = read_sites(sites_path)
+spares = read_spares(spares_path)
 if not os.path.isfile(odb_path):
     finish(False, f"scripted sites: no database at {odb_path}")
 db = odb.dbDatabase.create()
@@ -142,8 +165,41 @@ for group in GROUPS:
         report(f"not listed ({group})", unlisted)
         short_groups += 1
 
+# each spare at its site with its master, fixed, and every spare in the database listed
+spare_missing = []
+spare_moved = []
+spare_changed = []
+spare_unfixed = []
+spares_placed = 0
+for name, (master, orient, x, y) in spares.items():
+    inst = instances.get(name)
+    if inst is None:
+        spare_missing.append(name)
+        continue
+    location = inst.getLocation()
+    if (inst.getOrient(), location[0], location[1]) != (orient, x, y):
+        spare_moved.append(f"{name} {inst.getOrient()} ({location[0]}, {location[1]}), listed {orient} ({x}, {y})")
+        continue
+    if inst.getMaster().getName() != master:
+        spare_changed.append(f"{name} {inst.getMaster().getName()}, listed {master}")
+        continue
+    if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+        spare_unfixed.append(f"{name} {inst.getPlacementStatus()}")
+        continue
+    spares_placed += 1
+spare_unlisted = {name for name in instances if SPARE_NAME.match(name)} - set(spares)
+report("missing spare", spare_missing)
+report("moved spare", spare_moved)
+report("changed spare", spare_changed)
+report("spare not fixed", spare_unfixed)
+report("spare not listed", spare_unlisted)
+
 counts = ", ".join(f"{group} {placed[group]}/{len(listed[group])}" for group in GROUPS)
-failures = len(missing) + len(moved) + len(unfixed) + short_groups
+failures = (len(missing) + len(moved) + len(unfixed) + short_groups + len(spare_missing) + len(spare_moved)
+            + len(spare_changed) + len(spare_unfixed) + len(spare_unlisted))
 summary = (f"scripted sites: {sum(placed.values())} of {len(sites)} listed at their sites and fixed ({counts}); "
-           f"{len(missing)} missing, {len(moved)} moved, {len(unfixed)} not fixed, {short_groups} groups short of the database")
+           f"{len(missing)} missing, {len(moved)} moved, {len(unfixed)} not fixed, {short_groups} groups short of the database; "
+           f"spares {spares_placed} of {len(spares)} at their sites and fixed, {len(spare_missing)} missing, "
+           f"{len(spare_moved)} moved, {len(spare_changed)} changed, {len(spare_unfixed)} not fixed, "
+           f"{len(spare_unlisted)} not listed")
 finish(failures == 0, summary)

@@ -1,3 +1,6 @@
+# spare cells, fixed before the chains are traced so that their flops join them
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -208,3 +211,39 @@ close $report
 
 # shared ties
 source [file join [file dirname [info script]] tie_share.tcl]
+
+# Spare inputs are tied low and the spare flops' resets high, after the shared ties, by ties of each group's own
+# beside it, so that a change rewires them without touching other logic. A tie takes at most eight loads (Liberty's
+# fanout limit). Every spare but the flop is then kept from repair; the tree builder must still move the flop's
+# clock pin to a leaf.
+foreach spare_group $::spare_groups {
+  lassign $spare_group group x y flop gates
+  set low_loads [list [$flop findITerm D]]
+  foreach gate $gates {
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend low_loads $iterm
+      }
+    }
+  }
+  set ties [list sg13g2_tiehi L_HI [list [$flop findITerm RESET_B]]]
+  for {set first 0} {$first < [llength $low_loads]} {incr first 8} {
+    lappend ties sg13g2_tielo L_LO [lrange $low_loads $first [expr {$first + 7}]]
+  }
+  set index 0
+  foreach {master_name port loads} $ties {
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] tie_spare_${group}_$index]
+    set net [odb::dbNet_create $block spare_${group}_tie_$index]
+    [$tie findITerm $port] connect $net
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    incr index
+  }
+  foreach gate $gates {
+    $gate setDoNotTouch 1
+  }
+}
+global_connect
