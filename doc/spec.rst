@@ -228,6 +228,36 @@ the same detector is still pending replaces that candidate, except in the cycle 
 earlier one, when the newer one is lost. Two presentations of one detector are at least 16 beats apart, and in
 normal operation they are a TDMA frame or more apart.
 
+**Pipeline.** A beat is processed in 14 steps, one a cycle, from step 0 in the cycle after the beat is taken.
+Beats come at least 8 cycles apart, so two beats overlap, and each shared unit is used within 8 consecutive steps
+of its beat. Every state that the next beat reads is written by step 13, which is at the earliest the next beat's
+step 5, before it is read. Every unit takes its operands from registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Steps
+     - Operation
+   * - 0 to 6
+     - one product a step, I I, Q Q, Q I2, I Q2, I I2, I I2 and Q Q2 (I2 and Q2 are the sample two beats
+       earlier), from operand registers loaded a step ahead. Power is paired in step 2, corr_im in step 4 and
+       corr_re in step 7.
+   * - 1 to 7
+     - the sum to be updated is taken into a source register (steps 1 to 6), then leaked by its shift k or, for
+       a tone sum at the start of a run, cleared (steps 2 to 7)
+   * - 3 to 9
+     - one add a step, pwr_acc, pwr_fast, im_acc, im_fast, im_sum and re_sum, each written a step later
+       (steps 4 to 9), the leaky sums with saturation
+   * - 7 to 12
+     - the flag compare (steps 7 to 10) and the timing compare (steps 11 and 12), one power multiple a step
+   * - 11
+     - the run counter and the flag
+   * - 13
+     - the timing state machine and the candidate, whose edge beats were taken in step 6
+
+A candidate is therefore presented 15 cycles after its last beat was taken.
+
 A detector whose ARFCN is disabled in the ENABLE register has its clock gated off. When the ARFCN is enabled
 again, the registers pulse the detector's ``clear`` input one cycle after the enable rises, while the clock
 runs, and the detector starts from its reset state.

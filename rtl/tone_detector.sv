@@ -24,7 +24,7 @@ module tone_detector (
   logic               gated_clk;
   logic               enable_q;
   logic               beat_take;
-  logic [12:0]        step;
+  logic [13:0]        step;
 
   logic signed [7:0]  cur_i;
   logic signed [7:0]  cur_q;
@@ -35,18 +35,19 @@ module tone_detector (
 
   logic signed [7:0]  mult_a;
   logic signed [7:0]  mult_b;
+  logic signed [7:0]  operand_a;
+  logic signed [7:0]  operand_b;
   logic signed [15:0] prod;
   logic signed [15:0] first;
   logic signed [16:0] corr;
 
   logic [1:0]         leak_shift;
+  logic               sum_source;
+  logic signed [24:0] source;
   logic signed [21:0] leak_source;
   logic signed [21:0] leak_shifted;
   logic signed [21:0] leak;
-
-  logic               sum_step;
-  logic signed [24:0] sum_base;
-  logic signed [24:0] total_base;
+  logic signed [24:0] base;
   logic signed [24:0] total;
   logic signed [21:0] total_sat;
 
@@ -95,15 +96,16 @@ module tone_detector (
 
   assign beat_take = beat_valid && enable_q;
 
-  // steps 0 to 12 of a beat. Beats come at least 8 cycles apart, so two beats overlap
-  // in the pipeline; every shared unit is used within 8 consecutive steps of a beat.
+  // steps 0 to 13 of a beat. Beats come at least 8 cycles apart, so two beats overlap
+  // in the pipeline; every shared unit is used within 8 consecutive steps of a beat, and
+  // every state that the next beat reads is written by step 13, its step 5.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 13'd0;
+      step <= 14'd0;
     end else if (clear) begin
-      step <= 13'd0;
+      step <= 14'd0;
     end else begin
-      step <= {step[11:0], beat_take};
+      step <= {step[12:0], beat_take};
     end
   end
 
@@ -133,31 +135,31 @@ module tone_detector (
     end
   end
 
-  // shared multiplier: I*I, Q*Q, Q*I2, I*Q2, I*I2, I*I2, Q*Q2 in steps 0 to 6
+  // shared multiplier: I*I, Q*Q, Q*I2, I*Q2, I*I2, I*I2, Q*Q2 in steps 0 to 6, with its
+  // operands registered one step ahead (those of step 0 straight from the beat)
   always_comb begin
     mult_a = cur_i;
     mult_b = lag_i;
-    if (step[0]) begin
-      mult_b = cur_i;
-    end
-    if (step[1]) begin
+    if (beat_take) begin
+      mult_a = sample[7:0];
+      mult_b = sample[7:0];
+    end else if (step[0]) begin
       mult_a = cur_q;
       mult_b = cur_q;
-    end
-    if (step[2]) begin
+    end else if (step[1]) begin
       mult_a = cur_q;
-    end
-    if (step[3]) begin
+    end else if (step[2]) begin
       mult_b = lag_q;
-    end
-    if (step[6]) begin
+    end else if (step[5]) begin
       mult_a = cur_q;
       mult_b = lag_q;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    prod <= 16'(mult_a) * 16'(mult_b);
+    operand_a <= mult_a;
+    operand_b <= mult_b;
+    prod <= 16'(operand_a) * 16'(operand_b);
     first <= prod;
   end
 
@@ -171,8 +173,27 @@ module tone_detector (
     end
   end
 
-  // leak term, one accumulator per step 2 to 5; the programmed shift serves steps 2 and 4
+  // first operand of the shared adder, in two steps ahead of its add: the sum to update is
+  // picked in steps 1 to 6, then leaked (steps 2 to 5) or cleared at the start of a run
+  // (steps 6 and 7). The programmed shift serves the detection sums.
   always_ff @(posedge gated_clk) begin
+    source <= 25'(im_fast);
+    if (step[1]) begin
+      source <= 25'(pwr_acc);
+    end
+    if (step[2]) begin
+      source <= 25'(pwr_fast);
+    end
+    if (step[3]) begin
+      source <= 25'(im_acc);
+    end
+    if (step[5]) begin
+      source <= im_sum;
+    end
+    if (step[6]) begin
+      source <= re_sum;
+    end
+    sum_source <= step[5] || step[6];
     if (step[1] || step[3]) begin
       leak_shift <= shift;
     end else begin
@@ -180,18 +201,7 @@ module tone_detector (
     end
   end
 
-  always_comb begin
-    leak_source = im_fast;
-    if (step[2]) begin
-      leak_source = pwr_acc;
-    end
-    if (step[3]) begin
-      leak_source = pwr_fast;
-    end
-    if (step[4]) begin
-      leak_source = im_acc;
-    end
-  end
+  assign leak_source = source[21:0];
 
   always_comb begin
     case (leak_shift)
@@ -202,25 +212,23 @@ module tone_detector (
     endcase
   end
 
+  assign leak = leak_source - leak_shifted;
+
   always_ff @(posedge gated_clk) begin
-    leak <= leak_source - leak_shifted;
-  end
-
-  // shared adder: leaky sums in steps 3 to 6, plain sums in steps 7 and 8
-  assign sum_step = step[7] || step[8];
-
-  always_comb begin
-    sum_base = re_sum;
-    if (step[7]) begin
-      sum_base = im_sum;
-    end
-    if (length == 9'd0) begin
-      sum_base = 25'sd0;
+    if (!sum_source) begin
+      base <= 25'(leak);
+    end else if (length == 9'd0) begin
+      base <= 25'sd0;
+    end else begin
+      base <= source;
     end
   end
 
-  assign total_base = sum_step ? sum_base : 25'(leak);
-  assign total = total_base + 25'(corr);
+  // shared adder: leaky sums in steps 3 to 6, tone sums in steps 7 and 8, each written
+  // a step later
+  always_ff @(posedge gated_clk) begin
+    total <= base + 25'(corr);
+  end
 
   always_comb begin
     total_sat = total[21:0];
@@ -241,16 +249,16 @@ module tone_detector (
       im_fast <= 22'sd0;
       pwr_fast <= 22'sd0;
     end else begin
-      if (step[3]) begin
+      if (step[4]) begin
         pwr_acc <= total_sat;
       end
-      if (step[4]) begin
+      if (step[5]) begin
         pwr_fast <= total_sat;
       end
-      if (step[5]) begin
+      if (step[6]) begin
         im_acc <= total_sat;
       end
-      if (step[6]) begin
+      if (step[7]) begin
         im_fast <= total_sat;
       end
     end
@@ -258,32 +266,32 @@ module tone_detector (
 
   // the sums take at most 256 products of magnitude 2^15 or less, so 25 bits never overflow
   always_ff @(posedge gated_clk) begin
-    if (step[7] && !length[8]) begin
+    if (step[8] && !length[8]) begin
       im_sum <= total;
     end
-    if (step[8] && !length[8]) begin
+    if (step[9] && !length[8]) begin
       re_sum <= total;
     end
   end
 
   // shared compare, one power multiple per step, most significant first:
-  // steps 6 to 9 give 16*im_acc - thr*pwr_acc - 1, steps 10 and 11 give
+  // steps 7 to 10 give 16*im_acc - thr*pwr_acc - 1, steps 11 and 12 give
   // 16*im_fast - 9*pwr_fast - 1; a non-negative result is the strict compare.
   always_ff @(posedge gated_clk) begin
-    compare_fast <= step[9] || step[10];
-    compare_bit <= (step[5] && thr[3]) || (step[6] && thr[2]) || (step[7] && thr[1])
-                   || (step[8] && thr[0]) || step[9] || step[10];
+    compare_fast <= step[10] || step[11];
+    compare_bit <= (step[6] && thr[3]) || (step[7] && thr[2]) || (step[8] && thr[1])
+                   || (step[9] && thr[0]) || step[10] || step[11];
   end
 
-  assign compare_im = step[10] ? im_fast : im_acc;
+  assign compare_im = step[11] ? im_fast : im_acc;
   assign compare_power = compare_fast ? pwr_fast : pwr_acc;
 
   always_comb begin
     margin_base = {margin[25:0], 1'b0};
-    if (step[11]) begin
+    if (step[12]) begin
       margin_base = {margin[23:0], 3'b000};
     end
-    if (step[6] || step[10]) begin
+    if (step[7] || step[11]) begin
       margin_base = {{4{compare_im[21]}}, compare_im, 1'b0};
     end
   end
@@ -291,7 +299,7 @@ module tone_detector (
   assign margin_power = compare_bit ? 27'(compare_power) : 27'sd0;
 
   always_ff @(posedge gated_clk) begin
-    margin <= margin_base + ~margin_power + 27'(!(step[9] || step[11]));
+    margin <= margin_base + ~margin_power + 27'(!(step[10] || step[12]));
   end
 
   assign positive = !margin[26];
@@ -304,7 +312,7 @@ module tone_detector (
     end else if (clear) begin
       run <= 8'd0;
       flag_rise <= 1'b0;
-    end else if (step[10]) begin
+    end else if (step[11]) begin
       if (!positive) begin
         run <= 8'd0;
       end else if (run != 8'hff) begin
@@ -314,20 +322,20 @@ module tone_detector (
     end
   end
 
-  // edges of the timing interval are loaded in step 5 of every beat that may start a
+  // edges of the timing interval are loaded in step 6 of every beat that may start a
   // run (of fast beats when low, of slow beats when high) and kept if the run goes on.
   always_ff @(posedge gated_clk) begin
-    if (step[5] && !high && length == 9'd0) begin
+    if (step[6] && !high && length == 9'd0) begin
       fast_rise <= beat_index;
     end
-    if (step[5] && high && zero_run == 3'd0) begin
+    if (step[6] && high && zero_run == 3'd0) begin
       fast_fall <= beat_index;
     end
   end
 
-  // timing state, decided in step 12
+  // timing state, decided in step 13
   assign settle = high && !positive && zero_run == LAST_ZERO;
-  assign present = step[12] && settle && armed;
+  assign present = step[13] && settle && armed;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -340,7 +348,7 @@ module tone_detector (
       length <= 9'd0;
       zero_run <= 3'd0;
       armed <= 1'b0;
-    end else if (step[12]) begin
+    end else if (step[13]) begin
       if (!high) begin
         if (positive) begin
           length <= length + 9'd1;
