@@ -568,10 +568,11 @@ For example, a cell with BSIC 0, T1 1536, T2 0 and T3' 0 sends d(0) = d(1) = 1 a
 0, and its record carries BSIC 0 and FN 2,036,788.
 
 The decoder has two clock gates, one for its control and output and one for the path metrics and decisions,
-which is enabled only at the start of a burst and at each step. The record leaves the decoder 51 cycles after
-the last soft value. A burst that passes the parity check gives one cell record, which is written to the cell
-queue. A burst that
-fails it is counted in CELL_COUNT and sets the parity failure bit of IRQ_STATUS, and no record is written.
+which is enabled only at the start of a burst and at each step. The four branch metrics of a pair are registered
+when its second soft value arrives, so each add, compare and select step starts from registers. The record leaves
+the decoder 51 cycles after the last soft value. A burst that passes the parity check gives one cell record,
+which is written to the cell queue. A burst that fails it is counted in CELL_COUNT and sets the parity failure bit
+of IRQ_STATUS, and no record is written.
 
 Cell queue and registers
 ------------------------

@@ -43,8 +43,6 @@ module sch_decoder (
   logic [5:0]  trace_index;
 
   logic [3:0]  soft_even;
-  logic [3:0]  pair_even;
-  logic [3:0]  pair_odd;
   logic [2:0]  arfcn;
   logic [7:0]  log_index;
   logic [5:0]  peak_h;
@@ -202,8 +200,10 @@ module sch_decoder (
       soft_even <= soft_value;
     end
     if (soft_valid && odd_half) begin
-      pair_even <= soft_even;
-      pair_odd <= soft_value;
+      branch[0] <= {1'b0, cost_zero_even} + {1'b0, cost_zero_odd};
+      branch[1] <= {1'b0, cost_zero_even} + {1'b0, cost_one_odd};
+      branch[2] <= {1'b0, cost_one_even} + {1'b0, cost_zero_odd};
+      branch[3] <= {1'b0, cost_one_even} + {1'b0, cost_one_odd};
     end
     if ((state == IDLE) && soft_valid) begin
       arfcn <= tag_arfcn;
@@ -213,16 +213,12 @@ module sch_decoder (
     end
   end
 
-  // branch metrics: a soft value above zero favours code bit 0
-  assign cost_zero_even = 5'd8 - {pair_even[3], pair_even};
-  assign cost_one_even = 5'd8 + {pair_even[3], pair_even};
-  assign cost_zero_odd = 5'd8 - {pair_odd[3], pair_odd};
-  assign cost_one_odd = 5'd8 + {pair_odd[3], pair_odd};
-
-  assign branch[0] = {1'b0, cost_zero_even} + {1'b0, cost_zero_odd};
-  assign branch[1] = {1'b0, cost_zero_even} + {1'b0, cost_one_odd};
-  assign branch[2] = {1'b0, cost_one_even} + {1'b0, cost_zero_odd};
-  assign branch[3] = {1'b0, cost_one_even} + {1'b0, cost_one_odd};
+  // branch metrics of the pair, registered with it so that the add, compare and select starts
+  // from flops: a soft value above zero favours code bit 0
+  assign cost_zero_even = 5'd8 - {soft_even[3], soft_even};
+  assign cost_one_even = 5'd8 + {soft_even[3], soft_even};
+  assign cost_zero_odd = 5'd8 - {soft_value[3], soft_value};
+  assign cost_one_odd = 5'd8 + {soft_value[3], soft_value};
 
   // add, compare, select: state s holds u(k-1) in bit 0 up to u(k-4) in bit 3
   for (genvar s = 0; s < 16; s++) begin : acs
