@@ -426,6 +426,9 @@ derotating phase of sample s of ring word w is a function of the word address on
 
    phase(w, s) = (w x inc + s x (inc >>> 1)) mod 65536
 
+The product w x inc is formed as two registered partial products, of the word address's low and high nibbles, and
+added in the next cycle with the half increment.
+
 The correlation and the soft-bit re-read therefore share one phase origin. Because the increment includes the
 quarter turn per symbol, the derotation also removes the GMSK rotation, and with the differential encoding of
 3GPP TS 45.004, section 2, each burst symbol becomes close to a real value +1 for bit 0 and -1 for bit 1, up to a

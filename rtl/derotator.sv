@@ -19,6 +19,8 @@ module derotator (
 
   logic gated_clk;
 
+  logic [15:0] word_phase_low;
+  logic [11:0] word_phase_high;
   logic [15:0] word_phase;
   logic [15:0] half_inc;
   logic [7:0]  phase_even;
@@ -167,11 +169,14 @@ module derotator (
     end
   endfunction
 
-  // word phase, cycle c+1
+  // word phase, cycle c+1, as two partial products of the word's nibbles, modulo 2^16
   always_ff @(posedge gated_clk) begin
-    word_phase <= 16'(stream_word * stream_inc);
+    word_phase_low <= 16'(stream_word[3:0] * stream_inc);
+    word_phase_high <= 12'(stream_word[7:4] * stream_inc[11:0]);
     half_inc <= {stream_inc[15], stream_inc[15:1]};
   end
+
+  assign word_phase = word_phase_low + {word_phase_high, 4'd0};
 
   // sample phases, cycle c+2, table resolution
   always_ff @(posedge gated_clk) begin
