@@ -744,6 +744,7 @@ module chlorite_cse #(
   ) u_regs (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_mode       (scan_mode),
     .fabric_in_reset (fabric_in_reset),
     .frame_strobe    (frame_strobe),
     .frame_number    (frame_number),

@@ -3,6 +3,7 @@ module ctrl_regs #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         fabric_in_reset,
 
   input  logic         frame_strobe,
@@ -144,6 +145,7 @@ module ctrl_regs #(
   logic        rsp_write;
   logic [3:0]  rsp_index;
   logic [31:0] rsp_data;
+  logic        rsp_clk;
 
   logic        start;
 
@@ -343,8 +345,17 @@ module ctrl_regs #(
     endcase
   end
 
+  // response buffer, clocked only in writing cycles
+  clock_gate u_rsp_gate (
+    .clk         (clk),
+    .enable      (rsp_write),
+    .test_enable (scan_mode),
+    .gated_clk   (rsp_clk)
+  );
+
+  // Each word's select keeps rsp_write, so the words still hold when scan_mode opens the gate.
   for (genvar w = 0; w < 16; w++) begin : word
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rsp_clk) begin
       if (rsp_write && (rsp_index == 4'(w))) begin
         rsp_words[32*w +: 32] <= rsp_data;
       end
