@@ -11,6 +11,13 @@
 #   cells, each driving at most eight sinks within its copy's 300 um), and with buf_8 there those cells took 11.3 of
 #   the 28.6 mW of clock power at global routing; with buf_4 the clock took 21.9 mW, for 0.33 ns more insertion.
 # Release 1.0 built every level of buf_16 (2,784 buffers, 45.4 um2 each).
+# - At 6.667 ns the same tree stays. After the tree the registers' mean arrival is about 1.9 ns at the slow corner
+#   (2.2 to 2.4 ns after routing), and the 5% derates cost a path about 0.1 times its unshared insertion, some 0.15 ns
+#   for 1.5 ns on each side, or 2% of the period. A tree of larger buffers would take about 0.3 ns off the insertion
+#   and give back 0.03 ns, for two to three times the clock power (release 1.0's 66 mW). The arrivals spread over
+#   0.7 ns across the block after the tree, between registers far apart. Where it reaches a port or a memory read,
+#   post_cts.tcl corrects it: it sizes up the slow buffers that made the stream port's skew and balances the SRAM
+#   clocks with their capture registers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4
