@@ -86,17 +86,22 @@ built = "$flow/views/*.lib"
 committed = "views/*.sdc"
 built = "$flow/views/*.sdc"
 
-# release 1.1's power target at the workload (release 1.0: 124.2 mW)
+# release 1.2's speed grade: core_clk at 150 MHz in func (releases 1.0 and 1.1: 7.52 ns)
+[[goal]]
+figure = "period_ns"
+max = 6.667
+
+# release 1.2's power target at the workload at 150 MHz (release 1.1: 79.5 mW at 133 MHz)
 [[goal]]
 figure = "power_mw"
-max = 90
+max = 95
 
-# release 1.1's clock power target (release 1.0: 66.3 mW)
+# release 1.2's clock power target (release 1.1: 21.9 mW)
 [[goal]]
 figure = "clock_power_mw"
 max = 30
 
-# release 1.1's cell area target (release 1.0: 1,411,710 um2)
+# release 1.2's cell area target, spare cells included (release 1.1: 1,262,848 um2)
 [[goal]]
 figure = "cell_area_um2"
-max = 1330000
+max = 1350000
