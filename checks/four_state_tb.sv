@@ -2,7 +2,7 @@
 
 module four_state_tb;
 
-  localparam real CORE_PERIOD = 7.52;
+  localparam real CORE_PERIOD = 6.667;
   localparam real FABRIC_PERIOD = 15.15;
   localparam real FABRIC_PHASE = 2.9;
   localparam real CORE_RESET_LENGTH = 127.84;

@@ -441,7 +441,7 @@ if {$part eq "model"} {
   foreach pin [get_pins u_block/*] {
     append ports "port [string range [get_full_name $pin] [string length u_block/] end] [get_property $pin direction]\n"
   }
-  create_clock -name core_clk -period 7.52 [get_ports core_clk]
+  create_clock -name core_clk -period 6.667 [get_ports core_clk]
   create_clock -name fabric_clk -period 15.15 [get_ports fabric_clk]
   set_propagated_clock [all_clocks]
   set_load $load_pf [all_outputs]
@@ -471,7 +471,7 @@ proc problem {message} {
 
 # Each part runs in a session of its own and writes its findings, ending with 'done'. A session that crashes,
 # warns or stops early counts against the views. STA-1010 is let through: it says only that the two clocks'
-# periods (7.52 and 15.15 ns) have no common multiple, which the crossings' exceptions already handle.
+# periods (6.667 and 15.15 ns) have no common multiple, which the crossings' exceptions already handle.
 proc run_part {part tool corner result} {
   global out
   set log $out/[file rootname [file tail $result]].log
