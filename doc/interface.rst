@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 133 MHz (7.52 ns)
+     - Core clock, 150 MHz (6.667 ns)
    * - ``core_rst_n``
      - in
      - 1

@@ -11,7 +11,7 @@ reads the records, the candidate log and the status registers, and writes the co
 packet port.
 
 The block is a flat hard macro in IHP SG13G2 with the top module ``chlorite_cse``. The signal processing, the
-memories, the stream input, the frame timing input and the interrupt run on ``core_clk`` (133 MHz). The packet
+memories, the stream input, the frame timing input and the interrupt run on ``core_clk`` (150 MHz). The packet
 port runs on ``fabric_clk`` (66 MHz), which is asynchronous to ``core_clk``. Requests and responses cross between
 the two domains whole, through a mailbox. Timing is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and
 hold is also checked at the fast corner.
@@ -51,7 +51,7 @@ Units of measure
    * - phase unit
      - 1/65,536 turn.
    * - core cycle
-     - 7.52 ns (``core_clk``).
+     - 6.667 ns (``core_clk``).
    * - fabric cycle
      - 15.15 ns (``fabric_clk``).
 
@@ -803,7 +803,7 @@ Clocks and modes
      - Uncertainty (setup, hold)
      - Loads
    * - ``core_clk``
-     - 7.52 ns
+     - 6.667 ns
      - 0.23 ns, 0.05 ns
      - every core flop, the eight SRAMs and the fourteen clock gates with their copies
    * - ``fabric_clk``
@@ -814,7 +814,7 @@ Clocks and modes
 The timing modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz (40 ns), ``scan_en`` is 1 and
 ``scan_mode`` is 1. Capture uses the functional clocks and is timed in ``func``, where ``scan_en`` and
 ``scan_mode`` are static 0. The paths between the domains are the mailbox's held data and the reset views, and
-each has a maximum delay of one core period (7.52 ns).
+each has a maximum delay of one core period (6.667 ns).
 
 The clock is gated by ``sg13g2_slgcp_1`` cells behind the wrapper ``clock_gate``. Each detector is gated by its
 ARFCN's enable, and the derotator, the correlator array and the peak unit by the resolver's active signal, so the
@@ -830,7 +830,10 @@ Clock tree and utilization targets
 
 The clock trees are built for the fanout limit of 8, with leaf clusters of at most eight sinks within 100 um. The
 leaves, the root and every level under a clock gate copy are ``sg13g2_buf_4``, and the trunk, with a repeater every
-300 um, is ``sg13g2_buf_4`` or ``sg13g2_buf_8``. The SRAM clocks are balanced with the registers. A clock gate's
+300 um, is ``sg13g2_buf_4`` or ``sg13g2_buf_8``. After the tree, every buffer with more than 200 ps of output
+slew at the slow corner is sized up one step, and each SRAM's clock is balanced with its capture registers: the
+tree builder's own delay buffers in front of the SRAM clock pin are removed while the pin is later than those
+registers' mean arrival by more than half a buffer. A clock gate's
 registers can spread over more than a millimetre (a detector's bit columns span the core's width), so before the
 tree is built each gate is split into copies that stand beside their registers, one for each group of at most 64
 registers within about 300 um. Each copy then drives a short tree of its own, and the main tree reaches the copies
@@ -980,9 +983,9 @@ that asserts right after it.
    * - ``chan_*``
      - west
      - core
-     - 4.89 ns (65%)
-     - 2.63 ns
-     - 2.40 ns
+     - 4.89 ns (73%)
+     - 1.78 ns
+     - 1.55 ns
    * - ``pkt_*``
      - east
      - fabric
@@ -992,15 +995,15 @@ that asserts right after it.
    * - ``frame_*``
      - east
      - core
-     - 3.76 ns (50%)
-     - 3.76 ns
-     - 3.53 ns
+     - 3.76 ns (56%)
+     - 2.91 ns
+     - 2.68 ns
    * - ``irq``
      - east
      - core
-     - 3.38 ns (45%)
-     - 4.14 ns
-     - 3.91 ns
+     - 3.38 ns (51%)
+     - 3.29 ns
+     - 3.06 ns
    * - ``scan_in*``, ``scan_out*``
      - both
      - 25 MHz shift
@@ -1008,18 +1011,20 @@ that asserts right after it.
      - 24 ns
      -
 
-The stream's 130 signals have 2.40 ns inside the block, enough for the port buffer (about 1.5 ns with its wire,
-estimate) and a short wire to a flop in the west band. ``pkt_rspack`` has 8.64 ns for its buffer, the load
+The stream's 130 signals have 1.55 ns inside the block after the uncertainty, for the port buffer, a short wire
+and the setup time of a flop in the west band, and for the late derate of the clock to that flop. Their registers
+are clocked at the mean arrival or slightly after it, within the port skew limit, and no RTL change can shorten
+these paths. ``pkt_rspack`` has 8.64 ns for its buffer, the load
 enable of the 34 flops of the response register and its read index, and the removal request flop.
 
 Critical paths
 --------------
 
 **Ring read.** The 256x32 macros' clock-to-output at the slow corner is 5.1 to 5.4 ns. With the 5% derate
-(5.67 ns) and the setup uncertainty, 1.62 ns remains of the 7.52 ns period for the wire and the capture flop.
+(5.67 ns) and the setup uncertainty, 0.77 ns remains of the 6.667 ns period for the wire and the capture flop.
 The capture registers therefore sit within 30 um of the data pins, with no logic ahead of them, and about
-1.25 ns remains after the flop's setup time and input slew (estimate, without clock skew). The 6:1 select is in
-the next stage. The 256x48 macros' clock-to-output is 5.35 to 5.57 ns, which leaves about 1.44 ns after the
+0.45 ns remains after the flop's setup time and input slew (estimate, without clock skew). The 6:1 select is in
+the next stage. The 256x48 macros' clock-to-output is 5.35 to 5.57 ns, which leaves about 0.59 ns after the
 derate and the uncertainty, so their data outputs also go to a flop with no logic ahead of it. The candidate
 RAM's and the cell RAM's capture registers are placed by script under their pins, like the rings'.
 
@@ -1027,7 +1032,7 @@ RAM's and the cell RAM's capture registers are placed by script under their pins
 one multiplexer input per lane, and the tool buffers the net along its bit column. At 24 lanes the array is about
 9,000 cells, about 400 um on a side (estimate), so the buffered net runs at most about 400 um. The path from
 ``broadcast`` through the buffered net, the add or subtract selection and the 16-bit adder into ``acc_i`` or
-``acc_q`` must fit in one core cycle (7.29 ns after the uncertainty).
+``acc_q`` must fit in one core cycle (6.44 ns after the uncertainty).
 
 **SRAM hold.** The SRAM inputs need about 0.93 ns of hold at the slow corner (1.03 ns on the 256x48 data inputs)
 and about 0.39 ns at the fast corner, at the expected slews. An early SRAM clock cannot provide this at both
