@@ -7,7 +7,8 @@ plan. They worked concrete cases through it and reported the faults that they co
 findings of the first review. Rows S1 to S5 are the findings of a second review of the plan as fixed after the
 first. Row F1 is the fault that the first routed build showed in the floorplan, and rows F2 to F6 are the
 findings of a review of the floorplan change that fixed it. Rows F7 to F10 are faults that the reports of the
-later routed builds showed. Every fix is part of the specification, and the last
+later routed builds showed. Rows G1 to G5 are the faults found by a review of the plan of release 1.2, the
+150 MHz speed grade with spare cells. Every fix is part of the specification, and the last
 column names the testbench run (``+test`` name, with the ``tests/cases`` cases that it plays where they differ) or
 the flow run that covers it. The testbench
 runs are workload, hypotheses, settings (cases settings_shift0_low, settings_shift0_high, settings_shift3_low and
@@ -244,4 +245,37 @@ settings_shift3_high), offset, aligned, deferred_reset, reset_core, reset_fabric
      - A scripted ECO stage on the routed database extends each such row's blockage past the macro's ends by the
        clearance and moves the cells standing there.
      - run 9 sign-off DRC (``runs/well_spacing.rst``)
-
+   * - G1
+     - The floorplan sized the core from the netlist at 53% and rounded it to whole rows, so as little as 3,700 um2
+       more synthesized area would give 358 rows and a die of 2,934,375 um2, above the specification's die limit.
+     - serious
+     - Release 1.2 keeps release 1.1's outline (357 rows by 4,217 sites), and the floorplan stops when the
+       netlist's starting utilization is more than 1 point from 53%. Area is recovered in the RTL or in synthesis.
+     - the floorplan step and ``make check-floorplan`` at the first synthesis at 6.667 ns and on the release layout
+   * - G2
+     - A spare flop with its clock tied off is an unclocked register, which sign-off's constrained check fails.
+     - serious
+     - The spare flops are clocked from ``core_clk`` by the tree, stitched into the scan chains, and have their
+       data and reset inputs tied.
+     - the early sign-off run with the spares in (constrained check), the scan shift check
+   * - G3
+     - A freeze judged at placement does not know the tree's cost, and an earlier floorplan lost 0.9 ns from
+       placement to sign-off.
+     - serious
+     - Each RTL step is judged after the tree with propagated clocks at the slow corner, and the freeze is declared
+       only when setup there is at least 0.
+     - the timing after the tree at each RTL step (``make unit-paths``, runs 15 to 20)
+   * - G4
+     - The stream inputs keep about 0.1 ns at 6.667 ns, since the specification's 4.89 ns leaves 1.78 ns inside
+       the block, and each is already one buffer and a flop, so no RTL change helps them.
+     - serious
+     - The stream registers are clocked at the mean arrival or slightly after it within the port skew limit, the
+       slow tree buffer above part of them is sized up, and their paths are reported at every stage.
+     - the stream port paths after the tree, after routing and at sign-off
+   * - G5
+     - A release run compares the layout with the committed ``runs/signoff.csv`` and views and can write neither,
+       so a release run started before they are recorded from the final layout compares it with stale figures.
+     - serious
+     - The final layout's figures are recorded with ``--record`` and committed with the rebuilt views, and the
+       release run is then made from a clean checkout of that commit with an empty build folder.
+     - the release run
