@@ -1,0 +1,472 @@
+A 150 MHz speed grade
+=====================
+
+Release 1.2 runs ``core_clk`` at 6.667 ns with release 1.1's uncertainty, derates, modes, die and pins. Release
+1.1's worst path at 7.52 ns kept +0.145 ns at sign-off, so the shorter period was measured first on release 1.1's
+RTL and flow, and the RTL was changed path by path. Every figure below is the flow's own timing at the slow corner
+in functional mode (``make unit-paths``, ``flow/unit_paths.tcl``), on placement estimates of the wires, with ideal
+clocks after placement and propagated clocks after the tree.
+
+Measurement
+-----------
+
+Run 15 built commit a9aab6a, release 1.1's RTL and flow with the core clock and the mapper's period at 6.667 ns
+and release 1.1's outline held fixed. Synthesis gave the same 1,448,056 um2 of cells and macros as at 7.52 ns
+(starting utilization 53.01%). After placement, 401 endpoints failed, every one of them in the detectors::
+
+   wns -0.487 ns, tns -72.0 ns, 401 failing endpoints, stream paths 129 (0 failing)
+
+They were the four leaky sums of detectors 1 to 7 (392 endpoints), the leak register (3) and the product register
+(6). Each sum's path runs from the step register or the run length through the shared adder's operand select, the
+25-bit add, the saturation and the sum's load enable, 29 to 37 logic levels. After release 1.1's tree, 15
+endpoints still failed (detectors 2, 3 and 5, and one decoder path at -0.028 ns), with WNS -0.437 ns and TNS
+-3.3 ns. The stream inputs kept +0.088 ns, and no memory path failed.
+
+The table gives each unit's worst path in run 15 and in run 20, the RTL frozen for release 1.2. The scheduler's row
+includes the CORDIC. The levels count the cells of the path after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 10 10 8 10 22
+
+   * - Unit
+     - Run 15 placed (ns)
+     - Levels
+     - Run 15 after the tree (ns)
+     - Run 20 placed (ns)
+     - Levels
+     - Run 20 after the tree (ns)
+     - Run 15's worst placed path
+   * - u_det0
+     - +0.212
+     - 33
+     - +0.104
+     - +0.457
+     - 31
+     - +0.476
+     - ``u_det0/step[7] to u_det0/pwr_acc[1]``
+   * - u_det1
+     - -0.392
+     - 30
+     - +0.110
+     - +0.595
+     - 34
+     - +0.292
+     - ``u_det1/step[7] to u_det1/im_acc[0]``
+   * - u_det2
+     - -0.477
+     - 33
+     - -0.249
+     - +0.572
+     - 26
+     - +0.338
+     - ``u_det2/length[6] to u_det2/im_fast[1]``
+   * - u_det3
+     - -0.437
+     - 29
+     - -0.437
+     - +0.618
+     - 36
+     - +0.623
+     - ``u_det3/step[7] to u_det3/im_acc[1]``
+   * - u_det4
+     - -0.167
+     - 32
+     - +0.107
+     - +0.498
+     - 35
+     - +0.561
+     - ``u_det4/step[3] to u_det4/leak[21]``
+   * - u_det5
+     - -0.181
+     - 33
+     - -0.079
+     - +0.305
+     - 35
+     - +0.257
+     - ``u_det5/step[7] to u_det5/im_fast[3]``
+   * - u_det6
+     - -0.152
+     - 33
+     - +0.131
+     - +0.667
+     - 30
+     - +0.378
+     - ``u_det6/step[7] to u_det6/im_acc[0]``
+   * - u_det7
+     - -0.487
+     - 37
+     - +0.023
+     - +0.935
+     - 29
+     - +0.831
+     - ``u_det7/length[7] to u_det7/im_fast[1]``
+   * - u_sched (scheduler and CORDIC)
+     - +0.277
+     - 15
+     - +0.209
+     - +0.666
+     - 20
+     - +0.471
+     - ``u_sched/state[5] to u_sched/book_field[26]``
+   * - u_wr0
+     - +1.148
+     - 15
+     - +0.825
+     - +0.848
+     - 17
+     - +0.650
+     - ``u_sched/ring_arfcn[1] to u_wr0/ram_din[26]``
+   * - u_wr1
+     - +0.442
+     - 17
+     - +0.249
+     - +1.086
+     - 15
+     - +1.012
+     - ``u_sched/ring_start[1] to u_wr1/ram_din[29]``
+   * - u_wr2
+     - +0.771
+     - 18
+     - +0.596
+     - +0.705
+     - 17
+     - +0.618
+     - ``u_sched/ring_start[2] to u_wr2/ram_din[24]``
+   * - u_wr3
+     - +1.598
+     - 10
+     - +1.485
+     - +1.558
+     - 11
+     - +1.433
+     - ``u_chan_rx/beat_valid to u_wr3/ram_din[25]``
+   * - u_wr4
+     - +1.093
+     - 16
+     - +1.116
+     - +1.066
+     - 14
+     - +0.952
+     - ``u_sched/ring_start[4] to u_wr4/ram_din[29]``
+   * - u_wr5
+     - +1.290
+     - 19
+     - +1.101
+     - +0.812
+     - 17
+     - +0.692
+     - ``u_sched/ring_start[5] to u_wr5/ram_din[31]``
+   * - u_reader
+     - +1.402
+     - 7
+     - +1.406
+     - +1.708
+     - 8
+     - +1.718
+     - ``u_reader/current_ring[2] to u_reader/select_data[14]``
+   * - u_derot
+     - +0.207
+     - 32
+     - +0.100
+     - +0.442
+     - 33
+     - +0.089
+     - ``u_reader/select_data[30] to u_derot/q_cos_odd[16]``
+   * - u_corr
+     - +0.040
+     - 21
+     - +0.277
+     - +0.650
+     - 26
+     - +0.474
+     - ``u_derot/i_cos_odd[1] to u_corr.broadcast_data[18]``
+   * - u_peak
+     - +0.481
+     - 28
+     - +0.272
+     - +0.795
+     - 18
+     - +0.204
+     - ``u_peak/normal_i[7] to u_peak/product_i[14]``
+   * - u_dec
+     - +0.249
+     - 27
+     - -0.028
+     - +0.443
+     - 21
+     - +0.110
+     - ``u_dec/pair_odd[1] to u_dec/metric[3][3]``
+   * - u_regs (registers)
+     - +0.593
+     - 12
+     - +0.465
+     - +0.913
+     - 18
+     - +0.386
+     - ``u_regs/state[4] to u_regs/rsp_words[279]``
+   * - u_cdc (mailbox)
+     - +1.960
+     - 7
+     - +1.932
+     - +2.084
+     - 9
+     - +2.287
+     - ``u_core_rst_sync.stage2 to u_cdc.c_pop_ack/RESET_B``
+   * - u_pkt (packet port)
+     - +3.165
+     - 7
+     - +3.130
+     - +3.537
+     - 8
+     - +3.501
+     - ``u_regs/rsp_words[0] to u_pkt/pkt_rspdata[0]``
+   * - u_chan_rx
+     - +1.058
+     - 11
+     - +0.886
+     - +1.734
+     - 13
+     - +1.564
+     - ``u_chan_rx/beat_valid to u_chan_rx/beat_data[126]``
+   * - stream inputs (130)
+     - +0.770
+     - 2
+     - +0.088
+     - +0.997
+     - 2
+     - +0.115
+     - ``chan_data[64] to u_chan_rx/data_q[64]``
+   * - chan_ready output
+     - +0.909
+     - 1
+     - +0.759
+     - +0.822
+     - 1
+     - +0.758
+     - ``u_chan_rx/chan_ready to chan_ready``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Memory
+     - Read, run 15 placed (ns)
+     - Read, run 15 after the tree
+     - Read, run 20 after the tree
+     - Control-input setup, run 15 placed
+     - Control-input setup, run 20 after the tree
+     - Input hold, run 15 after the tree
+     - Input hold, run 20 after the tree
+   * - ``u_ring0``
+     - +0.707
+     - +0.467
+     - +0.369
+     - +5.372
+     - +4.667
+     - +0.144
+     - +0.299
+   * - ``u_ring1``
+     - +0.707
+     - +0.386
+     - +0.441
+     - +5.476
+     - +4.478
+     - +0.242
+     - +0.152
+   * - ``u_ring2``
+     - +0.707
+     - +0.534
+     - +0.479
+     - +5.459
+     - +4.606
+     - +0.109
+     - +0.179
+   * - ``u_ring3``
+     - +0.709
+     - +0.368
+     - +0.582
+     - +5.459
+     - +4.442
+     - +0.172
+     - +0.188
+   * - ``u_ring4``
+     - +0.709
+     - +0.535
+     - +0.464
+     - +5.445
+     - +4.600
+     - +0.142
+     - +0.246
+   * - ``u_ring5``
+     - +0.709
+     - +0.469
+     - +0.396
+     - +5.293
+     - +4.390
+     - +0.426
+     - +0.320
+   * - ``u_cand_ram``
+     - +0.567
+     - +0.245
+     - +0.245
+     - +5.134
+     - +4.101
+     - +0.066
+     - +0.119
+   * - ``u_cell_ram``
+     - +0.564
+     - +0.256
+     - +0.233
+     - +5.464
+     - +4.319
+     - +0.214
+     - +0.148
+
+The read path is the SRAM's clock-to-output into its capture register. The control-input setup is that of
+``A_MEN``, ``A_WEN`` or ``A_REN``, whichever is worst, and the input hold is the worst of every address, data,
+mask and control pin. The hold before the tree is taken with ideal clocks and no delay cells, so it is not shown.
+
+RTL steps
+---------
+
+Each step was built through the tree, and the locked testbench was run on it at 6.667 ns in a Verilator build of
+its own (all twelve runs pass on the detector step and on the final RTL). Runs 17 and 18 were built from the
+working tree, with the tree's slew sizing of commit 5e0c20a but not its SRAM balance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 12 31 12 12 12 14
+
+   * - Run
+     - Commit
+     - Change and reason
+     - Placed WNS, TNS (ns)
+     - After the tree (ns)
+     - Starting utilization
+     - Limiting path after the tree
+   * - 15
+     - a9aab6a
+     - release 1.1 at 6.667 ns
+     - -0.487, -72.0
+     - -0.437, -3.3
+     - 53.01%
+     - detector 3's accumulator
+   * - 16
+     - 75801c8
+     - detectors: the multiplier's operands registered a step ahead, the adder's first operand built in a source
+       and a base register two steps ahead, and its sum registered before the saturation, with the compare and
+       the state one step later (14 steps instead of 13). The 401 failing endpoints of run 15.
+     - -0.127, -0.2
+     - not built
+     - 53.78%
+     - the decoder's add, compare and select
+   * - 17
+     - b657f17
+     - decoder: the branch metrics registered with their pair, which took two adds off the add, compare and
+       select (run 16's three failing endpoints)
+     - +0.224, 0
+     - +0.087, 0
+     - 53.69%
+     - stream input
+   * - 18
+     - 0d70405
+     - derotator: the word phase from two registered nibble products, off the 8 by 16 multiply that was the
+       derotator's worst path after the tree in run 15 (+0.100 ns)
+     - +0.212, 0
+     - -0.013, 0.0
+     - 53.71%
+     - cell RAM read (the SRAM clock 0.36 ns after its capture registers)
+   * - 19
+     - 0e31c49, 5e0c20a
+     - spare cells, and the SRAM clocks balanced with their capture registers
+     - not read
+     - +0.103, 0
+     - 53.71%
+     - correlator broadcast
+   * - 20
+     - 9fdfc9d
+     - the response buffer's clock gate (power); the RTL freeze of release 1.2
+     - +0.305, 0
+     - +0.089, 0
+     - 53.69%
+     - derotator product
+
+The detector step added 2,600 um2 of registers per detector (21,025 um2 in all), and the starting utilization
+rose to 53.78%, within the floorplan's 1 point. The response buffer's gate took 600 um2 off. Run 20's 1,466,528 um2
+of synthesized cells and macros give 53.69%.
+
+The detector keeps one multiplier and one adder. A beat's products are formed in steps 0 to 6, its six sums are
+added in steps 3 to 8 and written a step later, the two compares take steps 7 to 12 and the state machine step 13,
+so a candidate is presented one cycle later than in release 1.1. Beats come at least 8 cycles apart, so the next
+beat's step 5 is the earliest step 13 of the one before, and its first read of that state is in step 6. In a
+random comparison of 20,000 beats at nine settings (a Verilator harness outside the repository, with beats 8 to 13
+cycles apart and tone bursts), every sum, counter and state register of the new detector equalled release 1.1's one
+cycle later; a copy with one shift made logical showed a mismatch within 13,000 cycles.
+
+The tree
+--------
+
+Release 1.1's lean tree stays (``flow/cts.mk`` gives the arithmetic). Two steps after the tree answer what it
+left at 6.667 ns. Every tree buffer with more than 200 ps of output slew at the slow corner is sized up one step
+(56 buffers in run 20), which removes the kind of buffer that made release 1.1's stream port skew. Each SRAM clock
+is balanced with its capture registers by removing the tree builder's own delay buffers in front of its clock pin
+while it arrives later than their mean by more than half a buffer. In run 18, without this step, the cell RAM's
+clock came 0.36 ns after its capture registers and its read failed by 0.013 ns; run 19 removed 11 such buffers
+and run 20 one::
+
+   post_cts: u_cand_ram/macro_48.u_macro clock 2.889 ns, its 48 capture registers 2.898 ns
+   post_cts: u_cell_ram/macro_48.u_macro clock 2.956 ns, its 48 capture registers 2.940 ns
+   post_cts: u_ring3/macro_32.u_macro clock 2.782 ns, its 32 capture registers 2.944 ns
+   post_cts: 1 SRAM clock delay buffers removed
+
+After run 20's tree the registers' mean clock arrival at the slow corner is 1.974 ns (1.783 to 2.247 ns on the
+placement estimate), and the stream port's 130 registers arrive at 1.996 to 2.101 ns, a skew of 0.104 ns and a mean
+0.067 ns after all registers'.
+
+Stream inputs
+-------------
+
+The stream paths kept +0.088 ns after the tree in run 15 and +0.115 ns in run 20. The specification's 4.89 ns
+leaves 1.78 ns inside the block, and the input delay counts from the reference register's late arrival while the
+capture takes the early one, which costs about 0.3 ns at the slow corner. 126 of the 129 inputs carry a
+``sg13g2_dlygate4sd3_1`` at the port, inserted by the hold repair after the tree (127 in release 1.1's run 14), and
+that cell takes 0.63 ns of the setup margin at the slow corner. A what-if on run 20's database after the tree
+(placement estimates) swapped those cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell at the port
+     - Hold, fast corner (ns)
+     - Hold, slow corner (ns)
+   * - ``sg13g2_dlygate4sd3_1`` (as built)
+     - +0.133
+     - +0.419
+   * - ``sg13g2_dlygate4sd2_1``
+     - +0.017
+     - +0.142
+   * - ``sg13g2_dlygate4sd1_1``
+     - -0.018
+     - +0.067
+   * - ``sg13g2_buf_2``
+     - -0.063
+     - -0.046
+   * - none
+     - -0.104
+     - -0.143
+
+With the registers at the mean arrival, the inputs' minimum delay of 0 ns misses hold by about 0.1 ns at the fast
+corner, because the reference register's early derate and the capture register's late one take about 0.11 ns
+there. The plan asks for the registers at or slightly after the mean and for no hold cells on these inputs, and
+the two cannot both hold. Without a delay cell the registers would have to be clocked about 0.13 ns before the
+mean at the fast corner, which is about 0.3 ns at the slow corner, as much as the port skew limit allows and more
+than a buffer stage of the tree. ``sg13g2_dlygate4sd2_1`` would leave +0.017 ns of hold at the fast corner, under
+the hold repair's 0.03 ns margin. Release 1.2's layout therefore keeps the repair's delay cells, and the open item
+is listed in ``tb/pending``.
+
+Not checked
+-----------
+
+The RTL steps were judged on placement estimates; the routed figures are in the record of the release layout. The
+what-if above was not routed. Mutants and coverage of the final RTL are in the sign-off run's record.
