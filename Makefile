@@ -79,13 +79,15 @@ skew-trace: $(FINAL_STAMP)
 	FLOW_RESULTS=$(FLOW_RESULTS) SKEW_OUT=$(FLOW_WORK)/port_skew openroad -no_init -no_splash -exit flow/port_skew_trace.tcl
 
 # worst setup path of each unit at a stage's database, slow corner, with the stream and memory paths (a report):
-# make unit-paths UNIT_STAGE=3_place (or 4_cts, 5_1_grt)
+# make unit-paths UNIT_STAGE=3_place (or 4_cts, 5_1_grt, 6_final with the slow corner's extraction)
 UNIT_STAGE ?= 3_place
 unit-paths:
 	test -f $(FLOW_RESULTS)/$(UNIT_STAGE).odb
 	$(ECO_RUN)/unit_paths.tcl RUN_LOG_NAME_STEM=unit_paths_$(UNIT_STAGE) UNIT_STAGE=$(UNIT_STAGE) \
 	  UNIT_CLOCKS=$(if $(filter 3_%,$(UNIT_STAGE)),ideal,propagated) \
-	  UNIT_GUIDES=$(if $(filter 5_%,$(UNIT_STAGE)),$(FLOW_RESULTS)/route.guide) UNIT_OUT=$(FLOW_WORK)/unit_paths_$(UNIT_STAGE).tsv
+	  UNIT_GUIDES=$(if $(filter 5_1_grt,$(UNIT_STAGE)),$(FLOW_RESULTS)/route.guide) \
+	  UNIT_SPEF=$(if $(filter 6_final,$(UNIT_STAGE)),$(FLOW_RESULTS)/5_6_eco_check_slow.spef) \
+	  UNIT_OUT=$(FLOW_WORK)/unit_paths_$(UNIT_STAGE).tsv
 	test -s $(FLOW_WORK)/unit_paths_$(UNIT_STAGE).tsv
 
 # the project's own checks on the routed layout, each run even after another fails

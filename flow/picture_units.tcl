@@ -35,6 +35,7 @@ set units {
   dec     #b8e186 "decoder (u_dec)"
   regs    #3c3c8c "registers (u_regs)"
   port    #9595dd "packet port and mailbox (u_pkt, u_cdc)"
+  spare   #ff00ff "spare cells and their ties"
 }
 
 proc unit_of {name master} {
@@ -47,6 +48,9 @@ proc unit_of {name master} {
     if {[string match $pattern $leaf] || [string match $pattern $name]} {
       return clock
     }
+  }
+  if {[regexp {^(tie_)?spare_} $name]} {
+    return spare
   }
   if {[regexp {^u_det([0-7])[/.]} $name -> index]} {
     return det$index
@@ -110,7 +114,7 @@ foreach inst [$block getInsts] {
   }
   set box [pixel_box [$inst getBBox]]
   dict lappend boxes $unit $box
-  if {$unit eq "other"} {
+  if {$unit in {other spare}} {
     continue
   }
   set label $unit

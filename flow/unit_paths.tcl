@@ -1,6 +1,7 @@
 # worst setup path of each unit at the slow corner, with its logic levels, and the stream, memory read and memory
 # input paths. Run in openroad with UNIT_STAGE (a stage of the results folder), UNIT_CLOCKS (ideal or propagated),
-# UNIT_GUIDES (optional, for the global-route estimate) and UNIT_OUT.
+# UNIT_SPEF (optional, the slow corner's extraction) or UNIT_GUIDES (optional, the global-route estimate), and
+# UNIT_OUT.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(UNIT_STAGE).odb $::env(UNIT_STAGE).sdc
@@ -9,7 +10,9 @@ set_case_analysis 0 [get_ports scan_en]
 if {$::env(UNIT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
-if {[info exists ::env(UNIT_GUIDES)] && $::env(UNIT_GUIDES) ne ""} {
+if {[info exists ::env(UNIT_SPEF)] && $::env(UNIT_SPEF) ne ""} {
+  read_spef -corner slow $::env(UNIT_SPEF)
+} elseif {[info exists ::env(UNIT_GUIDES)] && $::env(UNIT_GUIDES) ne ""} {
   read_guides $::env(UNIT_GUIDES)
   estimate_parasitics -global_routing
 } else {
