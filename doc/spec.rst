@@ -690,9 +690,9 @@ Minimum reset lengths
 A reset must last long enough for its view in the other domain to rise and for the synchronous clear to act.
 The view of a core reset rises at the latest at the third fabric edge after the pin falls, and the fabric half
 of the mailbox and ``pkt_cmdack`` are cleared at the fourth. Eight fabric cycles cover these four cycles twice
-over and match the eight-cycle reset window of the Basic VCI rules. The core domain needs 17 cycles, the first
+over and match the eight-cycle reset window of the Basic VCI rules. The core domain needs 19 cycles, the first
 whole number of core cycles that covers 121.2 ns. The view of a fabric reset rises at the latest at the third
-core edge, so eight fabric cycles (about 16 core cycles) also cover the core's clear with a wide margin.
+core edge, so eight fabric cycles (about 18 core cycles) also cover the core's clear with a wide margin.
 
 .. list-table::
    :header-rows: 1
@@ -703,20 +703,21 @@ core edge, so eight fabric cycles (about 16 core cycles) also cover the core's c
      - Fabric cycles
      - Time
    * - ``core_rst_n`` alone
-     - 17
+     - 19
      - 8
-     - 127.84 ns
+     - 126.67 ns
    * - ``fabric_rst_n`` alone
-     - 16.1 (equivalent)
+     - 18.2 (equivalent)
      - 8
      - 121.2 ns
    * - both
      - each pin as above
      - each pin as above
-     - 127.84 ns for ``core_rst_n``
+     - 126.67 ns for ``core_rst_n``
 
-The testbench applies the resets at exactly these lengths, alone and together, in mid-traffic and in each cycle
-of a transfer between the clocks.
+The testbench applies the resets at these lengths, alone and together, in mid-traffic and in each cycle of a
+transfer between the clocks. It holds ``core_rst_n`` for 127.84 ns, the 17 cycles of the 7.52 ns core clock of
+releases 1.0 and 1.1, so at 6.667 ns it tests 1.17 ns above the minimum.
 
 Saturation and overflow
 =======================
@@ -1160,7 +1161,8 @@ Requirements and checks
    * - Resets at the minimum length, alone and together, from a random state and in each cycle of a transfer
        between the clocks
      - reset_core, reset_fabric, reset_both
-     - ``core_rst_n`` lasts 127.84 ns and ``fabric_rst_n`` 121.2 ns. The power-on reset of each run holds its
+     - ``core_rst_n`` lasts 127.84 ns (release 1.1's minimum of 17 cycles at 7.52 ns, 1.17 ns above release 1.2's)
+       and ``fabric_rst_n`` 121.2 ns. The power-on reset of each run holds its
        pin, or both, for exactly that length from the flops' start state, which is zero in the bench check, all
        ones in the mutant runs and random in gate-level simulation. Each trial of a sweep starts one core period
        later in the transfer than the one before, with a random part and after a random wait, over twice the
