@@ -463,7 +463,9 @@ the two cannot both hold. Without a delay cell the registers would have to be cl
 mean at the fast corner, which is about 0.3 ns at the slow corner, as much as the port skew limit allows and more
 than a buffer stage of the tree. ``sg13g2_dlygate4sd2_1`` would leave +0.017 ns of hold at the fast corner, under
 the hold repair's 0.03 ns margin. Release 1.2's layout therefore keeps the repair's delay cells, and the open item
-is listed in ``tb/pending``.
+is listed in ``tb/pending``. After routing, the setup repairs swapped 58 of the 126 for a ``sg13g2_buf_1`` where
+the hold allowed it, so run 20's final database has 68 delay cells and 61 second buffers on the 129 inputs, and the
+stream paths keep +0.201 ns of setup on the flow's extraction.
 
 Not checked
 -----------
