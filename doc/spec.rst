@@ -834,10 +834,12 @@ leaves, the root and every level under a clock gate copy are ``sg13g2_buf_4``, a
 300 um, is ``sg13g2_buf_4`` or ``sg13g2_buf_8``. After the tree, every buffer with more than 200 ps of output
 slew at the slow corner is sized up one step, and each SRAM's clock is balanced with its capture registers: the
 tree builder's own delay buffers in front of the SRAM clock pin are removed while the pin is later than those
-registers' mean arrival by more than half a buffer. A clock gate's
-registers can spread over more than a millimetre (a detector's bit columns span the core's width), so before the
-tree is built each gate is split into copies that stand beside their registers, one for each group of at most 64
-registers within about 300 um. Each copy then drives a short tree of its own, and the main tree reaches the copies
+registers' mean arrival by more than half a buffer. A clock gate's registers can spread over more than a
+millimetre (a detector's bit columns span the core's width), so before the tree is built each gate is split into
+copies that stand beside their registers, one for each group of at most 56 registers within about 300 um. The tree
+builder halves a copy's sinks until a region holds fewer than eight, so a copy of 57 or more registers would get
+16 leaves on one root buffer, over the fanout limit. Each copy then drives a short tree of its own, and the main
+tree reaches the copies
 like any other sink, so it needs no long delay chains to match deep gated trees. The copies share the gate's enable
 and test enable; the RTL keeps one gate. The tie cells that hold unused flop resets are shared, one tie for at most
 eight loads within 60 um. In run 5, built without the copies, the gated trees were seven to ten levels deep and the mean insertion delay was

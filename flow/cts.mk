@@ -22,8 +22,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
   -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4
 
-# split clock gates: at most 64 registers, 300 um half-perimeter (clock_gates.tcl)
-export CLOCK_GATE_SIZE = 64
+# Split clock gates: at most 56 registers, 300 um half-perimeter (clock_gates.tcl). The tree builder halves a
+# copy's sinks until a region holds fewer than eight, so a copy of 57 to 64 registers got 16 leaves on one root
+# buffer, over Liberty's fanout limit of 8 (46 roots in run 20), and 56 leaves it 8.
+export CLOCK_GATE_SIZE = 56
 export CLOCK_GATE_SPAN = 300
 
 export SKIP_CTS_REPAIR_TIMING = 1
