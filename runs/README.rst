@@ -174,11 +174,68 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - 73,237
      - 1,494,232
      - the same record; a buffer beside the pin where a diode cannot join, release 1.1
+   * - 15
+     - a9aab6a
+     - clock tree, release 1.1 at 6.667 ns
+     - -0.437
+     - -3.3
+     - not read
+     - not run
+     - not run
+     - not read
+     - 1,448,056 (with macros)
+     - `A 150 MHz speed grade <speed_grade_150.rst>`_; placed WNS -0.487 ns, TNS -72.0 ns
+   * - 16
+     - 75801c8
+     - detailed placement
+     - -0.127
+     - -0.2
+     - not read
+     - not run
+     - not run
+     - not read
+     - 1,469,081 (with macros)
+     - the same record; the detector step
+   * - 17 to 19
+     - b657f17 to 5e0c20a
+     - clock tree
+     - +0.087, -0.013, +0.103
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - 1,466,454 to 1,467,123 (with macros)
+     - the same record; decoder and derotator steps, tree sizing, spare cells and SRAM balance
+   * - 20
+     - 9fdfc9d (RTL), 5e0c20a (flow)
+     - GDS after two ECO rounds and the antenna stage, ``make signoff`` with ``--record`` (SIGNOFF FAIL)
+     - +0.117
+     - 0
+     - +0.009 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 72,528
+     - 1,466,528 (with macros)
+     - the same record; fanout over 8 at 46 gated-tree roots, power 96.45 mW against 95
+   * - 21
+     - b265411
+     - clock tree (routing under way)
+     - +0.092
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - 1,467,392 (with macros)
+     - copies of at most 56 registers, the scheduler's booking gate; no tree root over a fanout of 8
 
 The model's detector study is recorded in `Detector timing study <detector_study.rst>`_, since it changed the RTL.
-The layout picture ``layout.png`` shows run 14's final layout, and ``placement_units.png`` its standard cells by
-unit. The setup, TNS and hold figures of runs 5, 8, 9, 12 and 14 are sign-off's, on its extracted parasitics; run
-6's are the flow's at global routing, after its repair, run 7's the flow's on the extracted wires after its first
-ECO round, run 10's the flow's on the extracted wires before its second ECO round's repair, run 11's the flow's
-estimate at global routing, and run 13's the flow's on the extracted wires after its last stage. Power and area by
-run are in the record of runs 10 to 12.
+The layout picture ``layout.png`` shows run 20's final layout, and ``placement_units.png`` its standard cells by
+unit. From run 15 the core clock is 6.667 ns, and the synthesized area is given with the macros, as the floorplan
+step prints it. The setup, TNS and hold figures of runs 5, 8, 9, 12, 14 and 20 are sign-off's, on its extracted
+parasitics; run 6's are the flow's at global routing, after its repair, run 7's the flow's on the extracted wires
+after its first ECO round, run 10's the flow's on the extracted wires before its second ECO round's repair, run 11's
+the flow's estimate at global routing, run 13's the flow's on the extracted wires after its last stage, and those
+of runs 15 to 19 and 21 the flow's after the clock tree on placement estimates (``make unit-paths``). Power and area
+by run are in the record of runs 10 to 12.

@@ -331,7 +331,8 @@ RTL steps
 ---------
 
 Each step was built through the tree, and the locked testbench was run on it at 6.667 ns in a Verilator build of
-its own (all twelve runs pass on the detector step and on the final RTL). Runs 17 and 18 were built from the
+its own (all twelve runs pass on the detector step, and again with the decoder and derotator steps); the frozen
+RTL passed sign-off's bench check in run 20's sign-off run. Runs 17 and 18 were built from the
 working tree, with the tree's slew sizing of commit 5e0c20a but not its SRAM balance.
 
 .. list-table::
@@ -467,8 +468,78 @@ is listed in ``tb/pending``. After routing, the setup repairs swapped 58 of the 
 the hold allowed it, so run 20's final database has 68 delay cells and 61 second buffers on the 129 inputs, and the
 stream paths keep +0.201 ns of setup on the flow's extraction.
 
+Run 20, routed and signed off
+-----------------------------
+
+Run 20 took the frozen RTL (commit 9fdfc9d) with the flow of commit 5e0c20a through routing, the two ECO rounds and
+the antenna stage in 79 minutes on 8 threads (detailed routing 28 minutes). The flow's extraction after the
+antenna stage read setup +0.116 ns at the slow corner and hold +0.030 ns at the fast one. ``make signoff
+FLOW_WORK=build/flow20 FLOW_CORES=12`` (96 minutes) recorded ``runs/signoff.csv`` and gave SIGNOFF FAIL with 28
+checks passed, and the seven own checks passed::
+
+   FAIL  electrical   13 of 19 items passed
+           fail fanout/func/slow_1p08V_125C: 46 pins over; worst clkbuf_0_u_det0/gated_clk/X 16 (at most 8)
+   FAIL  goals        5 of 6 items passed
+           fail power_mw: 96.451 (at most 95)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 20
+     - Run 14 (release 1.1, 7.52 ns)
+   * - Setup, slow corner
+     - +0.117 ns (candidate RAM read into ``u_sched/cand_rd_data[7]``)
+     - +0.145 ns
+   * - Hold, slow, typical and fast corners
+     - +0.089, +0.047, +0.009 ns (fast: stream input ``chan_data[8]``)
+     - +0.124, +0.067, +0.022 ns
+   * - Power, clock power
+     - 96.45 mW, 28.17 mW
+     - 79.48 mW, 21.95 mW
+   * - Cell area, utilization
+     - 1,318,938 um2, 64.3%
+     - 1,262,848 um2, 62.3%
+   * - Clock-pin slew at typical
+     - 103.8 ps
+     - 110.3 ps
+   * - ``core_clk`` insertion, mean and range, slow corner (views build)
+     - 2.156 ns, 1.902 to 2.565 ns (skew 0.663 ns)
+     - 2.202 ns, 1.909 to 2.549 ns (0.639 ns)
+   * - ``core_clk`` insertion, mean and range, fast corner (views build)
+     - 0.844 ns, 0.753 to 1.014 ns (0.261 ns)
+     - 0.869 ns, 0.764 to 1.005 ns (0.241 ns)
+   * - Stream port skew, slow and fast (own reading)
+     - 0.133 ns, 0.056 ns
+     - 0.266 ns at the slow corner
+   * - IR drop
+     - 0.061%
+     - 0.046%
+
+The tree has 2,592 buffers (38,531 um2) over 227 gate cells, with 414 dummy loads, 128 balance delay buffers, 42
+buffers for far registers and 576 SRAM hold delay cells; the sizing step made 56 buffers larger, and the SRAM
+balance removed one delay buffer. ``make skew-trace`` reads the stream port's 130 registers at 2.359 to 2.492 ns
+at the slow corner; the slowest buffer above them, ``clkbuf_6_16__f_core_clk_regs``, would give 0.111 ns as a
+``buf_8`` in the script's what-if, which was not built. Hold repair left 406 hold buffers (6,076 um2) besides the
+SRAM delay cells. By class, the registers take 643,051 um2, the logic 524,772 um2, the SRAMs 438,631 um2, the
+clock buffers and gates 45,533 um2 and the ties 23,558 um2 (``make stage-cells``).
+
+After routing, on the flow's extraction at the slow corner (``make unit-paths UNIT_STAGE=6_final``), the memory
+reads keep +0.116 ns (candidate RAM), +0.189 ns (cell RAM) and +0.377 to +0.543 ns (rings), the memory inputs'
+hold +0.133 to +0.335 ns, and the stream paths +0.201 ns. The detectors' worst path is +0.257 ns, the derotator's
++0.266 ns and the decoder's +0.386 ns.
+
+The fanout miss comes from the tree builder: it halves a gate copy's sinks until a region holds fewer than eight,
+so a copy of 57 to 64 registers gets 16 leaves on its root buffer. The detectors' added registers filled their
+copies to 63 and 64, and the response buffer's 512 registers make eight copies of 64. Run 21 splits the gates into
+copies of at most 56 registers, and after its tree no root drives more than eight. The power miss is 1.45 mW;
+run 21 also gates the scheduler's booking registers, which the power study of release 1.0 estimated at about
+2 mW with their share of the tree. Run 21 was routed in the background when this record was written and is not
+part of it.
+
 Not checked
 -----------
 
-The RTL steps were judged on placement estimates; the routed figures are in the record of the release layout. The
-what-if above was not routed. Mutants and coverage of the final RTL are in the sign-off run's record.
+The RTL steps were judged on placement estimates, and only run 20 was routed. The what-ifs above were not routed.
+On the frozen RTL, run 20's sign-off run gave coverage of 98.6% of lines and 98.0% of branches and caught 26 of 30
+mutants and 19 of 20 in control logic, with the same survivors as release 1.1.
