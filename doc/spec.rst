@@ -142,7 +142,8 @@ P = ceil(64 / ``LANES``), which is 3 at 24 lanes.
      - Two-flop synchronizer
      -
    * - ``clock_gate``
-     - inside each detector, ``u_derot``, ``u_corr``, ``u_peak`` and ``u_regs``, and two inside ``u_dec``
+     - inside each detector, ``u_sched``, ``u_derot``, ``u_corr``, ``u_peak`` and ``u_regs``, and two inside
+       ``u_dec``
      - Clock gate cell ``sg13g2_slgcp_1``
      -
 
@@ -806,7 +807,7 @@ Clocks and modes
    * - ``core_clk``
      - 6.667 ns
      - 0.23 ns, 0.05 ns
-     - every core flop, the eight SRAMs and the fourteen clock gates with their copies
+     - every core flop, the eight SRAMs and the fifteen clock gates with their copies
    * - ``fabric_clk``
      - 15.15 ns
      - 0.45 ns, 0.05 ns
@@ -820,7 +821,8 @@ each has a maximum delay of one core period (6.667 ns).
 The clock is gated by ``sg13g2_slgcp_1`` cells behind the wrapper ``clock_gate``. Each detector is gated by its
 ARFCN's enable, and the derotator, the correlator array and the peak unit by the resolver's active signal, so the
 array is off between candidates. The decoder has two gates of its own. The response buffer of ``u_regs`` is
-clocked only in the cycles that write one of its words. ``scan_mode`` drives the test enable of every gate. The
+clocked only in the cycles that write one of its words, and the scheduler's booked windows only in the cycles
+that book or defer one. ``scan_mode`` drives the test enable of every gate. The
 SRAM clocks are balanced with the registers.
 
 The design has full scan in eight chains. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by

@@ -381,6 +381,7 @@ module chlorite_cse #(
   sch_scheduler u_sched (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_mode     (scan_mode),
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
     .enable        (enable),

@@ -1,6 +1,7 @@
 module sch_scheduler (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_mode,
   input  logic          beat_valid,
   input  logic [15:0]   beat_index,
   input  logic [7:0]    enable,
@@ -80,6 +81,8 @@ module sch_scheduler (
   logic [7:0]        book_waiting;
   logic [7:0][15:0]  book_field;
   logic [7:0][7:0]   book_log;
+  logic              book_load;
+  logic              book_clk;
   logic [7:0]        due;
   logic [7:0]        reached;
 
@@ -352,7 +355,18 @@ module sch_scheduler (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // booked windows, clocked only in the cycles that book or defer one
+  assign book_load = write_now || (scan_act && !book_waiting[scan_index] && !grant);
+
+  clock_gate u_book_gate (
+    .clk         (clk),
+    .enable      (book_load),
+    .test_enable (scan_mode),
+    .gated_clk   (book_clk)
+  );
+
+  // Each entry's select keeps its own condition, so the entries still hold when scan_mode opens the gate.
+  always_ff @(posedge book_clk) begin
     for (int a = 0; a < 8; a++) begin
       if (write_now && write_arfcn == 3'(a)) begin
         book_field[a] <= cand_ram_din[28:13] + WINDOW_LEAD;
