@@ -52,7 +52,10 @@ foreach net $diode_nets {
   $net setDoNotTouch 0
 }
 puts "eco: [llength $diode_nets] nets over the fanout limit by their antenna diodes alone, left out of the design repair"
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+# The setup repair's buffer removal crashed the tool (SIGSEGV in the resizer's net tree stitching, reached from its
+# slew estimate after a removal) in run 21's second round, so the ECO keeps every buffer; on routed wires a removal
+# would reroute its nets anyway.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -verbose
 # hold buffers go only where setup keeps 0.2 ns, since in an earlier build they sat on paths that clock skew had
 # shortened and took the setup slack of the critical ones
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.2 -verbose
