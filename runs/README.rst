@@ -219,8 +219,8 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - 1,466,528 (with macros)
      - the same record; fanout over 8 at 46 gated-tree roots, power 96.45 mW against 95
    * - 21
-     - b265411
-     - clock tree (routing under way)
+     - e333780
+     - detailed routing and one ECO round; the second round's repair crashed the tool
      - +0.092
      - 0
      - not read

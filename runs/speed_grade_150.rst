@@ -534,8 +534,16 @@ so a copy of 57 to 64 registers gets 16 leaves on its root buffer. The detectors
 copies to 63 and 64, and the response buffer's 512 registers make eight copies of 64. Run 21 splits the gates into
 copies of at most 56 registers, and after its tree no root drives more than eight. The power miss is 1.45 mW;
 run 21 also gates the scheduler's booking registers, which the power study of release 1.0 estimated at about
-2 mW with their share of the tree. Run 21 was routed in the background when this record was written and is not
-part of it.
+2 mW with their share of the tree. Run 21 was routed, and after its first ECO round the flow's extraction read
+setup +0.134 ns and hold +0.019 ns at the fast corner. Its second round's setup repair crashed the tool::
+
+   3# rsz::Resizer::stitchTrees(...)
+   4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+   6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+   bash: line 1:  7783 Segmentation fault      .../openroad -exit -no_init -threads 8 -no_splash .../flow/eco.tcl
+
+The ECO's setup repair now keeps every buffer (``-skip_buffer_removal``), and run 21's ECO stage was started again
+from its routed database; its result is not part of this record.
 
 Not checked
 -----------
