@@ -221,11 +221,11 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
    * - 21
      - e333780
      - detailed routing and one ECO round; the second round's repair crashed the tool
-     - +0.092
+     - +0.134
      - 0
+     - +0.019 (fast)
      - not read
-     - not run
-     - not run
+     - 0 (router)
      - not read
      - 1,467,392 (with macros)
      - copies of at most 56 registers, the scheduler's booking gate; no tree root over a fanout of 8
@@ -236,6 +236,7 @@ unit. From run 15 the core clock is 6.667 ns, and the synthesized area is given 
 step prints it. The setup, TNS and hold figures of runs 5, 8, 9, 12, 14 and 20 are sign-off's, on its extracted
 parasitics; run 6's are the flow's at global routing, after its repair, run 7's the flow's on the extracted wires
 after its first ECO round, run 10's the flow's on the extracted wires before its second ECO round's repair, run 11's
-the flow's estimate at global routing, run 13's the flow's on the extracted wires after its last stage, and those
-of runs 15 to 19 and 21 the flow's after the clock tree on placement estimates (``make unit-paths``). Power and area
+the flow's estimate at global routing, run 13's the flow's on the extracted wires after its last stage, those
+of runs 15 to 19 the flow's after the clock tree on placement estimates (``make unit-paths``), and run 21's the
+flow's on the extracted wires after its first ECO round. Power and area
 by run are in the record of runs 10 to 12.
