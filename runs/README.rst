@@ -220,10 +220,10 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - the same record; fanout over 8 at 46 gated-tree roots, power 96.45 mW against 95
    * - 21
      - e333780
-     - detailed routing and one ECO round; the second round's repair crashed the tool
-     - +0.134
+     - the antenna stage, after the second ECO round crashed the tool and was run again without buffer removal
+     - +0.202
      - 0
-     - +0.019 (fast)
+     - +0.030 (fast)
      - not read
      - 0 (router)
      - not read
@@ -238,5 +238,5 @@ parasitics; run 6's are the flow's at global routing, after its repair, run 7's 
 after its first ECO round, run 10's the flow's on the extracted wires before its second ECO round's repair, run 11's
 the flow's estimate at global routing, run 13's the flow's on the extracted wires after its last stage, those
 of runs 15 to 19 the flow's after the clock tree on placement estimates (``make unit-paths``), and run 21's the
-flow's on the extracted wires after its first ECO round. Power and area
+flow's on the extracted wires after its antenna stage. Power and area
 by run are in the record of runs 10 to 12.

@@ -542,8 +542,10 @@ setup +0.134 ns and hold +0.019 ns at the fast corner. Its second round's setup 
    6# rsz::UnbufferMove::doMove(sta::Path const*, float)
    bash: line 1:  7783 Segmentation fault      .../openroad -exit -no_init -threads 8 -no_splash .../flow/eco.tcl
 
-The ECO's setup repair now keeps every buffer (``-skip_buffer_removal``), and run 21's ECO stage was started again
-from its routed database; its result is not part of this record.
+The ECO's setup repair now keeps every buffer (``-skip_buffer_removal``). Started again from run 21's routed
+database, both rounds and the antenna stage passed, and the flow's extraction after the antenna stage read setup
++0.202 ns at the slow corner and hold +0.030 ns at the fast one. Run 21 has not been signed off, so its power and
+fanout are not measured here.
 
 Not checked
 -----------
