@@ -220,7 +220,7 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - the same record; fanout over 8 at 46 gated-tree roots, power 96.45 mW against 95
    * - 21
      - e333780
-     - the antenna stage, after the second ECO round crashed the tool and was run again without buffer removal
+     - GDS, after the second ECO round crashed the tool and was run again without buffer removal; not signed off
      - +0.202
      - 0
      - +0.030 (fast)
