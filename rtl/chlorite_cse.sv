@@ -822,6 +822,7 @@ module chlorite_cse #(
     .clk           (fabric_clk),
     .rst_n         (fabric_reset_n),
     .core_in_reset (core_in_reset),
+    .scan_mode     (scan_mode),
     .pkt_cmdval    (pkt_cmdval),
     .pkt_cmdeop    (pkt_cmdeop),
     .pkt_cmddata   (pkt_cmddata),

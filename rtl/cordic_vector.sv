@@ -1,6 +1,7 @@
 module cordic_vector (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        start,
   input  logic [21:0] x,
   input  logic [21:0] y,
@@ -26,6 +27,8 @@ module cordic_vector (
   logic [19:0]        step_angle;
   logic               x_small;
   logic               y_small;
+  logic               busy;
+  logic               data_clk;
 
   // step angles atan(2^-i) in 2^-20 turn
   always_comb begin
@@ -49,10 +52,21 @@ module cordic_vector (
     endcase
   end
 
+  // the datapath registers are clocked only while a vector is taken in or worked on. Every register that the gate
+  // clocks is written only in those cycles or read only after one, so the gate changes no value that is read.
+  assign busy = (phase != IDLE) || start;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_mode),
+    .gated_clk   (data_clk)
+  );
+
   // each iteration takes two cycles. The first registers the shifted operands, already
   // negated where the direction subtracts them, so that neither the counter nor the sign
   // of y drives the adders directly.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     negative <= y_reg[25];
     if (y_reg[25]) begin
       x_step <= ~(y_reg >>> cnt);
@@ -111,7 +125,7 @@ module cordic_vector (
   end
 
   // datapath
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     case (phase)
       IDLE: begin
         if (start) begin

@@ -2,6 +2,7 @@ module pkt_port (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         core_in_reset,
+  input  logic         scan_mode,
 
   input  logic         pkt_cmdval,
   input  logic         pkt_cmdeop,
@@ -53,6 +54,7 @@ module pkt_port (
   logic [31:0] spill_data;
 
   logic        in_valid;
+  logic        req_clk;
   logic        in_eop;
   logic [31:0] in_data;
   logic        to_spill;
@@ -251,12 +253,21 @@ module pkt_port (
     end
   end
 
+  // request words, clocked only in the cycles that store one
+  clock_gate u_req_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (req_clk)
+  );
+
+  // Each word's store keeps in_valid, so the words still hold when scan_mode opens the gate.
   for (genvar w = 0; w < 16; w++) begin : word
     logic store;
 
     assign store = in_valid && (((col_state == IDLE) && (w == 0)) || ((col_state == COLLECT) && (col_count == 5'(w))));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge req_clk) begin
       if (store) begin
         req_words[32*w +: 32] <= in_data;
       end

@@ -236,13 +236,14 @@ module sch_scheduler (
   assign scaled = (scale_x[27:21] == {7{scale_x[27]}}) && (scale_y[27:21] == {7{scale_y[27]}});
 
   cordic_vector u_cordic (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (cordic_start),
-    .x     (scale_x[21:0]),
-    .y     (scale_y[21:0]),
-    .done  (cordic_done),
-    .angle (angle)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .start     (cordic_start),
+    .x         (scale_x[21:0]),
+    .y         (scale_y[21:0]),
+    .done      (cordic_done),
+    .angle     (angle)
   );
 
   // window compares are held through the scan of a slot and reload in its last
