@@ -142,8 +142,8 @@ P = ceil(64 / ``LANES``), which is 3 at 24 lanes.
      - Two-flop synchronizer
      -
    * - ``clock_gate``
-     - inside each detector, ``u_sched``, ``u_derot``, ``u_corr``, ``u_peak`` and ``u_regs``, and two inside
-       ``u_dec``
+     - inside each detector, ``u_sched``, ``u_sched.u_cordic``, ``u_derot``, ``u_corr``, ``u_peak``, ``u_regs``
+       and ``u_pkt``, and two inside ``u_dec``
      - Clock gate cell ``sg13g2_slgcp_1``
      -
 
@@ -807,11 +807,12 @@ Clocks and modes
    * - ``core_clk``
      - 6.667 ns
      - 0.23 ns, 0.05 ns
-     - every core flop, the eight SRAMs and the fifteen clock gates with their copies
+     - every core flop, the eight SRAMs and sixteen of the seventeen clock gates with their copies
    * - ``fabric_clk``
      - 15.15 ns
      - 0.45 ns, 0.05 ns
-     - ``u_pkt``, the fabric half of ``u_cdc``, ``u_fabric_rst_sync``, ``u_core_rst_to_fabric``
+     - ``u_pkt`` with its request-word gate, the fabric half of ``u_cdc``, ``u_fabric_rst_sync``,
+       ``u_core_rst_to_fabric``
 
 The timing modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz (40 ns), ``scan_en`` is 1 and
 ``scan_mode`` is 1. Capture uses the functional clocks and is timed in ``func``, where ``scan_en`` and
@@ -821,9 +822,11 @@ each has a maximum delay of one core period (6.667 ns).
 The clock is gated by ``sg13g2_slgcp_1`` cells behind the wrapper ``clock_gate``. Each detector is gated by its
 ARFCN's enable, and the derotator, the correlator array and the peak unit by the resolver's active signal, so the
 array is off between candidates. The decoder has two gates of its own. The response buffer of ``u_regs`` is
-clocked only in the cycles that write one of its words, and the scheduler's booked windows only in the cycles
-that book or defer one. ``scan_mode`` drives the test enable of every gate. The
-SRAM clocks are balanced with the registers.
+clocked only in the cycles that write one of its words, the scheduler's booked windows only in the cycles
+that book or defer one, the CORDIC's datapath only while it takes in or works on a vector, and the packet port's
+request words (in the fabric clock domain) only in the cycles that store one. A gated register keeps its own
+write condition, so opening a gate changes no value that is read. ``scan_mode`` drives the test enable of every
+gate. The SRAM clocks are balanced with the registers.
 
 The design has full scan in eight chains. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by
 ``fabric_clk``. No chain crosses the domains or ends on the first flop of a synchronizer.

@@ -219,16 +219,29 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - 1,466,528 (with macros)
      - the same record; fanout over 8 at 46 gated-tree roots, power 96.45 mW against 95
    * - 21
-     - e333780
-     - GDS, after the second ECO round crashed the tool and was run again without buffer removal; not signed off
-     - +0.202
+     - e333780 (RTL), 4f6d29f (flow)
+     - GDS, after the second ECO round crashed the tool and was run again without buffer removal; ``make signoff``
+       with ``--record`` (SIGNOFF FAIL)
+     - +0.207
      - 0
-     - +0.030 (fast)
-     - not read
-     - 0 (router)
-     - not read
+     - +0.028 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 72,619
      - 1,467,392 (with macros)
-     - copies of at most 56 registers, the scheduler's booking gate; no tree root over a fanout of 8
+     - `A 150 MHz speed grade <speed_grade_150.rst>`_; copies of at most 56 registers and the scheduler's booking
+       gate; electrical passes, power 95.38 mW against 95
+   * - 22
+     - d5e0a46
+     - in progress
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - the same record; gates on the packet port's request words and the CORDIC's datapath, for the power goal
 
 The model's detector study is recorded in `Detector timing study <detector_study.rst>`_, since it changed the RTL.
 The layout picture ``layout.png`` shows run 20's final layout, and ``placement_units.png`` its standard cells by

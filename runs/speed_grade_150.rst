@@ -544,8 +544,137 @@ setup +0.134 ns and hold +0.019 ns at the fast corner. Its second round's setup 
 
 The ECO's setup repair now keeps every buffer (``-skip_buffer_removal``). Started again from run 21's routed
 database, both rounds and the antenna stage passed, and the flow's extraction after the antenna stage read setup
-+0.202 ns at the slow corner and hold +0.030 ns at the fast one. Run 21 has not been signed off, so its power and
-fanout are not measured here.
++0.202 ns at the slow corner and hold +0.030 ns at the fast one.
+
+Run 21, signed off
+------------------
+
+``make signoff FLOW_WORK=build/flow21 FLOW_CORES=12`` (about 75 minutes, DRC the last check at 70 minutes)
+recorded ``runs/signoff.csv`` and gave SIGNOFF FAIL with 29 checks passed, and the seven own checks passed. The
+fanout fix holds: electrical passes 19 of 19 items. The one miss is the power goal::
+
+   FAIL  goals        5 of 6 items passed
+           fail power_mw: 95.377 (at most 95)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 21
+     - Run 20
+   * - Setup, slow corner
+     - +0.207 ns (``u_sched/scan_index[0]`` to the booking gate copy ``u_book_gate.u_cell_part3``)
+     - +0.117 ns
+   * - Hold, slow, typical and fast corners
+     - +0.122, +0.069, +0.028 ns (fast: spare flop ``spare_63_flop`` to ``u_peak/normal_q[8]``, then stream
+       input ``chan_data[66]`` at +0.028 ns)
+     - +0.089, +0.047, +0.009 ns
+   * - Shift mode, setup and hold
+     - +2.281 ns, +0.028 ns
+     - pass
+   * - Power, clock power
+     - 95.38 mW, 28.19 mW
+     - 96.45 mW, 28.17 mW
+   * - Cell area, utilization
+     - 1,320,947 um2, 64.4%
+     - 1,318,938 um2, 64.3%
+   * - Clock-pin slew at typical
+     - 105.4 ps
+     - 103.8 ps
+   * - ``core_clk`` insertion, slow corner (own check on the flow's extraction)
+     - mean 2.305 ns, latest 2.654 ns
+     - mean 2.366 ns
+   * - ``core_clk`` insertion, fast corner (own check)
+     - mean 0.887 ns, latest 1.022 ns
+     - not read the same way
+   * - Stream port skew, slow and fast (own reading)
+     - 0.141 ns, 0.048 ns
+     - 0.133 ns, 0.056 ns
+   * - Port skew, slow corner (sign-off's, latest less mean)
+     - 0.080 ns
+     - not taken from run 20's report
+   * - IR drop
+     - 0.060% (0.73 mV)
+     - 0.061%
+   * - Stream inputs with a hold delay cell
+     - 56 of 129
+     - 68 of 129
+
+The tree has 2,644 buffers (38,968 um2) over 276 gate cells (the fifteen gates and 261 copies), with 428 dummy
+loads, 38 buffers for far registers and 535 SRAM hold delay cells; the sizing step made 21 buffers larger. Hold
+repair left 337 hold buffers (4,850 um2) besides the SRAM delay cells. By class, the registers take 643,049 um2, the
+logic 525,572 um2, the SRAMs 438,631 um2, the clock buffers and gates 47,481 um2 and the ties 23,493 um2 (``make
+stage-cells``). ``make skew-trace`` reads the stream port's 130 registers at 2.244 to 2.384 ns at the slow corner.
+
+After routing, on the flow's extraction at the slow corner (``make unit-paths UNIT_STAGE=6_final``), the memory
+reads keep +0.225 ns (candidate RAM), +0.271 ns (cell RAM) and +0.358 to +0.475 ns (rings), the memory inputs'
+hold +0.150 to +0.433 ns and their control-input setup +4.32 ns or more, and the stream paths +0.202 ns. The
+detectors' worst path is +0.231 ns (``u_det4``, 33 levels), the decoder's +0.327 ns and the derotator's +0.447 ns.
+The scheduler's +0.230 ns path ends at the booking gate's enable.
+
+Power
+-----
+
+Run 21's power by sign-off's classes (its power report: typical corner, the workload's activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Power (mW)
+   * - Registers (10,126)
+     - 51.36
+   * - Clock network (tree buffers, dummy loads, gates)
+     - 28.19
+   * - Logic and other buffers
+     - 15.38
+   * - SRAMs
+     - 0.45
+
+Internal power is 68.1 mW of the 95.4 and switching power 27.2 mW. The spare cells take 0.67 mW (their 100 flops
+are clocked). The largest groups of registers that the tree clocks in every cycle while they change
+seldom, from the same report and the workload's activity (changes per clock cycle, averaged over the group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Changes per cycle
+     - Power (mW)
+     - Taken
+   * - ``u_reader/ring_capture``
+     - 192
+     - 0.031
+     - 1.23
+     - no: capture registers at the rings' pins, balanced with the SRAM clocks (review row R9)
+   * - ``u_pkt/f_req_words`` (fabric clock)
+     - 256
+     - 0.00002
+     - 0.71
+     - gated in run 22
+   * - ``u_sched/u_cordic`` datapath (``x_reg``, ``y_reg``, ``z_reg`` and the three step registers)
+     - 142
+     - 0.001 to 0.002
+     - 0.77
+     - gated in run 22
+   * - ``u_wr2`` to ``u_wr5`` ``ram_din``
+     - 128
+     - 0
+     - 0.82
+     - no: inputs of the rings, whose hold the SRAM delay cells set
+   * - ``u_sched/cand_rd_data``, ``u_regs/cell_dout_q``
+     - 96
+     - 0.0001
+     - 0.50
+     - no: capture registers at the SRAM pins
+
+The request words and the CORDIC are the two largest groups away from the memories' pins. Each gets a gate in the
+RTL (commit d5e0a46), after the freeze, with run 21's failed power goal as the reason: the request words are clocked
+only when ``in_valid`` stores one, and the CORDIC's datapath only while a vector is taken in or worked on. Each
+register keeps its own write condition, so ``scan_mode`` opening a gate changes no value. With their share of the
+tree (about 2.6 uW a register) the two gates should save about 2 mW; the booking gate of run 21, estimated at 2 mW,
+saved 1.07 mW with the fanout fix in the same run, so the estimate is not a result.
 
 Not checked
 -----------
