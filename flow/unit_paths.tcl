@@ -119,43 +119,13 @@ foreach path [find_timing_paths -path_delay min -corner slow -group_path_count 2
   }
 }
 
-# clock arrival midway between early and late at the slow corner: every core_clk register's and the stream port's
-proc arrival_of {pin} {
-  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-}
-
-set clock_lines {}
-if {$::env(UNIT_CLOCKS) eq "propagated"} {
-  set all_arrivals {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {[string is double -strict [get_property $pin arrival_max_rise]]} {
-      lappend all_arrivals [arrival_of $pin]
-    }
-  }
-  set stream_arrivals {}
-  foreach pin [concat [get_fanout -from [get_ports {chan_valid chan_data[*]}] -endpoints_only -flat] \
-                 [get_fanin -to [get_ports chan_ready] -startpoints_only -flat]] {
-    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
-    if {$clock_pin ne ""} {
-      dict set stream_arrivals [get_full_name $clock_pin] [arrival_of $clock_pin]
-    }
-  }
-  set values [dict values $stream_arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
-  set stream_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  lappend clock_lines [format "core_clk: %d registers, arrival %.3f to %.3f ns, mean %.3f ns" [llength $all_arrivals] \
-    [tcl::mathfunc::min {*}$all_arrivals] [tcl::mathfunc::max {*}$all_arrivals] $mean]
-  lappend clock_lines [format "stream port: %d registers, arrival %.3f to %.3f ns (skew %.3f), mean %.3f ns (%+.3f from all)" \
-    [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $stream_mean [expr {$stream_mean - $mean}]]
-}
+# No clock arrivals here: this session has the slow and the fast corner loaded, and a pin's arrival properties take
+# the earliest and the latest arrival over both, so a midway figure would mix the corners. The clock figures check
+# (one corner a session) and port_skew_trace.tcl (slow corner alone) read the arrivals on the final database.
 
 set out [open $::env(UNIT_OUT) w]
 puts $out [format "wns %.3f ns, tns %.1f ns, %d failing endpoints, stream paths %d (%d failing)" \
   $wns $tns $failing $stream_count $stream_failing]
-foreach line $clock_lines {
-  puts $out $line
-}
 puts $out "class\tworst_slack\tlevels\tendpoints\tfailing\tstart\tend"
 foreach class [lsort [dict keys $rows]] {
   lassign [dict get $rows $class] worst levels from to count below

@@ -421,9 +421,11 @@ and run 20 one::
    post_cts: u_ring3/macro_32.u_macro clock 2.782 ns, its 32 capture registers 2.944 ns
    post_cts: 1 SRAM clock delay buffers removed
 
-After run 20's tree the registers' mean clock arrival at the slow corner is 1.974 ns (1.783 to 2.247 ns on the
-placement estimate), and the stream port's 130 registers arrive at 1.996 to 2.101 ns, a skew of 0.104 ns and a mean
-0.067 ns after all registers'.
+An earlier version of this record gave the registers' clock arrivals after run 20's tree from ``make unit-paths``
+(mean 1.974 ns, stream port 1.996 to 2.101 ns). Those figures are withdrawn: that session had both corners loaded,
+and a pin's arrival properties take the earliest arrival over the corners and the latest, so the midway figure
+mixed the fast and the slow corner. The report no longer gives arrivals. The arrivals at each corner on the final
+database are the clock figures check's and ``make skew-trace``'s (run 20: stream port 0.133 ns at the slow corner).
 
 Stream inputs
 -------------
