@@ -602,6 +602,40 @@ fanout fix holds: electrical passes 19 of 19 items. The one miss is the power go
      - 56 of 129
      - 68 of 129
 
+Run 21's clock network by part (``make clock-power`` on the sign-off run's database, typical corner, workload
+activity), with the levels at which the ``core_clk`` tree's cells stand (as the report counts them from the clock pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Power (mW)
+   * - Root and trunk buffers (levels 2 to 12; 334 ``buf_4``, 59 ``buf_8``)
+     - 393
+     - 2.43
+   * - Leaf buffers (levels 7 to 13, 1,041 at level 10 and 851 at level 11)
+     - 2,149
+     - 10.48
+   * - Delay buffers (levels 2 to 13)
+     - 102
+     - 0.64
+   * - Other clock buffers (the root and the far-register buffers)
+     - 39
+     - 0.48
+   * - Dummy loads
+     - 428
+     - 0.78
+   * - Clock gates and copies
+     - 276
+     - 1.34
+   * - Clock wires
+     -
+     - 7.22
+   * - Register and SRAM clock pins
+     -
+     - 4.81
+
 The tree has 2,644 buffers (38,968 um2) over 276 gate cells (the fifteen gates and 261 copies), with 428 dummy
 loads, 38 buffers for far registers and 535 SRAM hold delay cells; the sizing step made 21 buffers larger. Hold
 repair left 337 hold buffers (4,850 um2) besides the SRAM delay cells. By class, the registers take 643,049 um2, the
