@@ -714,9 +714,9 @@ saved 1.07 mW with the fanout fix in the same run, so the estimate is not a resu
 
 On that RTL, ``signoff run --only lock,design,bench,mutants,coverage`` (37 minutes on 7 cores while run 22's flow
 shared the machine) passed the locked bench 16 of 16, coverage at 98.6% of lines and 98.0% of branches, and the
-mutants at 26 of 30 and 19 of 20 in control logic, with the same survivors; the draw's test-enable survivor at
-``rtl/clock_gate.sv`` line 8 is now named after the CORDIC's gate, the first instance of the wrapper, and is the
-same mutation of the wrapper as before.
+mutants at 26 of 30 and 19 of 20 in control logic, with the same survivors. The test-enable survivor at
+``rtl/clock_gate.sv`` line 8 now carries the CORDIC gate's name (``u_sched.u_cordic.u_gate.test_enable``, run 21:
+``u_corr.u_gate.test_enable``) and is applied at the same pin, ``SCE`` of ``u_peak.u_gate.u_cell``.
 
 Not checked
 -----------
