@@ -552,11 +552,21 @@ Run 21, signed off
 ------------------
 
 ``make signoff FLOW_WORK=build/flow21 FLOW_CORES=12`` (about 75 minutes, DRC the last check at 70 minutes)
-recorded ``runs/signoff.csv`` and gave SIGNOFF FAIL with 29 checks passed, and the seven own checks passed. The
-fanout fix holds: electrical passes 19 of 19 items. The one miss is the power goal::
+recorded ``runs/signoff.csv`` and gave SIGNOFF FAIL with 29 checks passed. The fanout fix holds: electrical
+passes 19 of 19 items. The one miss of sign-off is the power goal::
 
    FAIL  goals        5 of 6 items passed
            fail power_mw: 95.377 (at most 95)
+
+Six of the seven own checks passed. The stricter antenna deck failed on one net, the input of the repair buffer
+``fanout28200`` (``sg13g2_buf_1`` at x = 1,292 um, y = 1,048 um), whose gate has a cumulative ratio of 200.43
+from Metal4 up against the limit of 200::
+
+   FAIL strict antenna deck: 8 markers (Ant.b_Metal4 2, Ant.b_Metal5 2, Ant.b_TopMetal1 2, Ant.b_TopMetal2 2)
+        in 31 rules on chlorite_cse
+
+The kit's deck, which sign-off's antenna check runs, passes the net, and so did the router's check. Run 20 had no
+marker.
 
 .. list-table::
    :header-rows: 1
