@@ -230,7 +230,7 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - 72,619
      - 1,467,392 (with macros)
      - `A 150 MHz speed grade <speed_grade_150.rst>`_; copies of at most 56 registers and the scheduler's booking
-       gate; electrical passes, power 95.38 mW against 95
+       gate; electrical passes, power 95.38 mW against 95; the stricter antenna deck finds one net at 200.43
    * - 22
      - d5e0a46
      - in progress
