@@ -27,6 +27,10 @@ set pins_before [net_pins]
 remove_fillers
 global_route -start_incremental
 
+# clock nets over the fanout limit get a level of buffers (flow/clock_fanout.tcl), before the repairs time it
+source [file join [file dirname [info script]] clock_fanout.tcl]
+split_clock_fanout 8 sg13g2_buf_4 200
+
 # Antenna diodes count as loads in the design repair but not at sign-off, so a net that its diodes take over the
 # fanout limit of 8 was split by weak buffers on its critical path (0.44 ns lost in run 8's first round). Such nets
 # are held out of the design repair.
