@@ -232,16 +232,29 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - `A 150 MHz speed grade <speed_grade_150.rst>`_; copies of at most 56 registers and the scheduler's booking
        gate; electrical passes, power 95.38 mW against 95; the stricter antenna deck finds one net at 200.43
    * - 22
-     - d5e0a46
-     - in progress
+     - d5e0a46 (RTL), 4f6d29f (flow)
+     - GDS, ``make signoff`` with ``--record`` (SIGNOFF FAIL)
+     - +0.021
+     - 0
+     - +0.027 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 72,542
      - not read
+     - `A 150 MHz speed grade <speed_grade_150.rst>`_; gates on the packet port's request words and the CORDIC's
+       datapath; power 93.83 mW; the fabric clock root drives 32 leaves; strict antenna deck one net at 200.13
+   * - 23
+     - d5e0a46 (RTL), c09eff4 (flow)
+     - run 22's routed database through the ECO with the clock fanout split, ``make signoff`` with ``--record``
+       (SIGNOFF PASS)
+     - +0.021
+     - 0
+     - +0.027 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 72,542
      - not read
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
-     - the same record; gates on the packet port's request words and the CORDIC's datapath, for the power goal
+     - the same record; power 93.85 mW; strict antenna deck the same net as run 22
 
 The model's detector study is recorded in `Detector timing study <detector_study.rst>`_, since it changed the RTL.
 The layout picture ``layout.png`` shows run 20's final layout, and ``placement_units.png`` its standard cells by

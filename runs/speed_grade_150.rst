@@ -728,6 +728,79 @@ mutants at 26 of 30 and 19 of 20 in control logic, with the same survivors. The 
 ``rtl/clock_gate.sv`` line 8 now carries the CORDIC gate's name (``u_sched.u_cordic.u_gate.test_enable``, run 21:
 ``u_corr.u_gate.test_enable``) and is applied at the same pin, ``SCE`` of ``u_peak.u_gate.u_cell``.
 
+Run 22, the two new gates
+-------------------------
+
+Run 22 built the RTL of commit d5e0a46 with the flow of 4f6d29f (85.8 minutes on 8 threads, synthesis to GDS).
+The floorplan started at 53.68% utilization. After the tree the flow read setup +0.121 ns at the slow corner and
+hold +0.019 ns at the fast one; after the two ECO rounds and the antenna stage its extraction read setup +0.023
+ns and hold +0.032 ns at the fast corner.
+
+The worst setup path is the candidate RAM's read into ``u_sched/cand_rd_data[15]`` (+0.023 ns): its clock runs
+through five delay buffers below the leaf, the last of which drives 0.139 pF to ``A_CLK`` with 0.319 ns of slew,
+and the SRAM's clock-to-output is then 5.645 ns. The other reads keep +0.233 ns (cell RAM) and +0.310 to +0.571 ns
+(rings), the stream paths +0.318 ns, the detectors +0.262 ns or more and the decoder +0.233 ns (``make unit-paths
+UNIT_STAGE=6_final``). All 129 stream inputs carry a ``sg13g2_dlygate4sd3_1``.
+
+The gated registers arrive late: at the slow corner the request words' clock comes 0.43 ns after the other fabric
+registers' (1.074 against 0.642 ns, midway between early and late), and the views build reads a ``fabric_clk``
+skew of 0.471 ns (run 21: 0.039 ns) and a ``core_clk`` skew of 1.013 ns (run 21: 0.652 ns), the latest registers
+being the peak unit's and the derotator's behind their gates. The tree builder balances gated branches against
+free ones only coarsely; the port registers are not among the late ones.
+
+The tree builder gave the ``fabric_clk`` register tree a root with 32 leaf buffers. Once the request-word gate
+had taken 256 of the domain's registers, the 136 others lay within 175 by 231 um, and with the tree's buffers 300 um
+apart the H-tree put no buffer between the root and the clusters. In run 21 the 392 registers gave the same tree
+two levels (a root over 8 buffers over 49 leaves).
+
+``make signoff FLOW_WORK=build/flow22 FLOW_CORES=13`` with ``--record`` gave:
+
+::
+
+   FAIL  electrical   13 of 19 items passed
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_fabric_clk_regs/X 32 (at most 8)
+           (the same at every corner in both modes)
+   PASS  goals        6 of 6 items passed
+
+SIGNOFF FAIL with 29 checks passed and electrical failed, and six of the seven own checks passed. The power goal
+is met:
+93.83 mW (run 21: 95.38 mW), clock power 28.10 mW. Setup +0.021 ns at the slow corner (the candidate RAM read),
+hold +0.094, +0.062 and +0.027 ns at the slow, typical and fast corners, shift mode +2.329 ns and +0.027 ns. Cell
+area 1,326,891 um2, utilization 64.6%, IR drop 0.054% (0.65 mV), clock-pin slew 86.0 ps at typical. The clock
+figures check read a ``core_clk`` mean insertion of 2.498 ns (latest 3.144 ns) and a ``fabric_clk`` mean of 0.924 ns
+at the slow corner, and a stream port skew of 0.131 ns. The strict antenna deck failed on one net, the input of the
+enable buffer ``gate_enable_buffer_11_0_1`` (``sg13g2_buf_4`` at x = 361 um, y = 198 um, no diode), with a cumulative
+ratio of 200.13 from Metal4 up (Metal4 alone 120.4)::
+
+   FAIL strict antenna deck: 12 markers (Ant.b_Metal4 3, Ant.b_Metal5 3, Ant.b_TopMetal1 3, Ant.b_TopMetal2 3)
+        in 31 rules on chlorite_cse
+
+As in run 21 (200.43 on a repair buffer's input), the router's check and the kit's deck pass the net, since both
+let the driver's drain protect it, while the strict deck counts only a diode of the net's own. The flow's antenna
+stage judges only the memory inputs that way (with a 10% margin), so a standard cell's input can end just over the
+limit.
+
+Run 23, the clock fanout ECO
+----------------------------
+
+The ECO now splits every clock net whose driver has more than 8 loads (antenna diodes aside) into groups of at
+most 8 behind new ``sg13g2_buf_4``, one level more, before its repairs (``flow/clock_fanout.tcl``, sourced by
+``flow/eco.tcl``). Run 23 took run 22's routed database through the ECO again: the first round split
+``clknet_0_fabric_clk_regs`` (32 loads) into five buffers and found no other net, the second round found none,
+and after the second round the flow read setup +0.023 ns at the slow corner and hold +0.028 ns at the fast one,
+as in run 22.
+
+``make signoff`` with ``--record`` on run 23 (80 minutes on 12 threads) gave SIGNOFF PASS with 30 checks passed
+and frozen, levels, faults and record not applicable. Power 93.85 mW,
+clock power 28.12 mW; setup +0.021 ns at the slow corner, hold +0.094, +0.062 and +0.027 ns at the slow,
+typical and fast corners, shift mode +2.329 ns and +0.027 ns; cell area 1,326,947 um2,
+utilization 64.6%, IR drop 0.054% (0.65 mV), clock-pin slew 86.0 ps at typical.
+The clock figures check read a ``core_clk`` mean insertion of 2.498 ns (latest 3.144 ns) and a ``fabric_clk``
+mean of 0.970 ns (latest 1.092 ns) at the slow corner, and a stream port skew of 0.131 ns. The views build
+reads a ``fabric_clk`` skew of 0.369 ns at the slow corner (run 22: 0.471 ns), since the free registers are now one
+buffer later. Six of the seven own checks passed; the stricter antenna deck found run 22's net again (ratio 200.13,
+12 markers), since the ECO did not touch it.
+
 Not checked
 -----------
 
