@@ -4,6 +4,7 @@ ACC_MIN = -(1 << 21)
 ACC_MAX = (1 << 21) - 1
 FAST_SHIFT = 4
 FAST_NUM = 9
+POWER_FLOOR = 16
 QUALIFY = 8
 SUM_BEATS = 256
 
@@ -49,7 +50,8 @@ def above(sums, thr):
 
 
 def fast(sums, fast_num=FAST_NUM):
-    return fast_num * sums[1] < 16 * sums[0]
+    # zero power is no tone: with zero input the leak leaves up to 15 in both sums
+    return (fast_num * sums[1] < 16 * sums[0]) & (sums[1] >= POWER_FLOOR)
 
 
 def runs(level):

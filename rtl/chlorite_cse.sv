@@ -61,6 +61,7 @@ module chlorite_cse #(
 
   logic [5:0]    ring_start;
   logic [2:0]    ring_arfcn;
+  logic [15:0]   ring_sample;
   logic [5:0]    ring_done;
   logic [5:0]    ring_men;
   logic [5:0]    ring_wen;
@@ -384,6 +385,7 @@ module chlorite_cse #(
     .scan_mode     (scan_mode),
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
+    .beat_data     (beat_data),
     .enable        (enable),
     .frame_number  (frame_latched),
     .cand_valid    (cand_valid),
@@ -394,6 +396,7 @@ module chlorite_cse #(
     .cand_im       (cand_im),
     .ring_start    (ring_start),
     .ring_arfcn    (ring_arfcn),
+    .ring_sample   (ring_sample),
     .ring_done     (ring_done),
     .job_valid     (job_valid),
     .job_ready     (job_ready),
@@ -436,21 +439,22 @@ module chlorite_cse #(
   // ring writers and rings
 
   ring_writer u_wr0 (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .start       (ring_start[0]),
-    .start_arfcn (ring_arfcn),
-    .done        (ring_done[0]),
-    .capturing   (),
-    .rd_en       (rd_en[0]),
-    .rd_addr     (rd_addr),
-    .ram_men     (ring_men[0]),
-    .ram_wen     (ring_wen[0]),
-    .ram_ren     (ring_ren[0]),
-    .ram_addr    (ring_addr[7:0]),
-    .ram_din     (ring_din[31:0])
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .start        (ring_start[0]),
+    .start_arfcn  (ring_arfcn),
+    .start_sample (ring_sample),
+    .done         (ring_done[0]),
+    .capturing    (),
+    .rd_en        (rd_en[0]),
+    .rd_addr      (rd_addr),
+    .ram_men      (ring_men[0]),
+    .ram_wen      (ring_wen[0]),
+    .ram_ren      (ring_ren[0]),
+    .ram_addr     (ring_addr[7:0]),
+    .ram_din      (ring_din[31:0])
   );
 
   sram_sp #(
@@ -466,21 +470,22 @@ module chlorite_cse #(
   );
 
   ring_writer u_wr1 (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .start       (ring_start[1]),
-    .start_arfcn (ring_arfcn),
-    .done        (ring_done[1]),
-    .capturing   (),
-    .rd_en       (rd_en[1]),
-    .rd_addr     (rd_addr),
-    .ram_men     (ring_men[1]),
-    .ram_wen     (ring_wen[1]),
-    .ram_ren     (ring_ren[1]),
-    .ram_addr    (ring_addr[15:8]),
-    .ram_din     (ring_din[63:32])
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .start        (ring_start[1]),
+    .start_arfcn  (ring_arfcn),
+    .start_sample (ring_sample),
+    .done         (ring_done[1]),
+    .capturing    (),
+    .rd_en        (rd_en[1]),
+    .rd_addr      (rd_addr),
+    .ram_men      (ring_men[1]),
+    .ram_wen      (ring_wen[1]),
+    .ram_ren      (ring_ren[1]),
+    .ram_addr     (ring_addr[15:8]),
+    .ram_din      (ring_din[63:32])
   );
 
   sram_sp #(
@@ -496,21 +501,22 @@ module chlorite_cse #(
   );
 
   ring_writer u_wr2 (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .start       (ring_start[2]),
-    .start_arfcn (ring_arfcn),
-    .done        (ring_done[2]),
-    .capturing   (),
-    .rd_en       (rd_en[2]),
-    .rd_addr     (rd_addr),
-    .ram_men     (ring_men[2]),
-    .ram_wen     (ring_wen[2]),
-    .ram_ren     (ring_ren[2]),
-    .ram_addr    (ring_addr[23:16]),
-    .ram_din     (ring_din[95:64])
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .start        (ring_start[2]),
+    .start_arfcn  (ring_arfcn),
+    .start_sample (ring_sample),
+    .done         (ring_done[2]),
+    .capturing    (),
+    .rd_en        (rd_en[2]),
+    .rd_addr      (rd_addr),
+    .ram_men      (ring_men[2]),
+    .ram_wen      (ring_wen[2]),
+    .ram_ren      (ring_ren[2]),
+    .ram_addr     (ring_addr[23:16]),
+    .ram_din      (ring_din[95:64])
   );
 
   sram_sp #(
@@ -526,21 +532,22 @@ module chlorite_cse #(
   );
 
   ring_writer u_wr3 (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .start       (ring_start[3]),
-    .start_arfcn (ring_arfcn),
-    .done        (ring_done[3]),
-    .capturing   (),
-    .rd_en       (rd_en[3]),
-    .rd_addr     (rd_addr),
-    .ram_men     (ring_men[3]),
-    .ram_wen     (ring_wen[3]),
-    .ram_ren     (ring_ren[3]),
-    .ram_addr    (ring_addr[31:24]),
-    .ram_din     (ring_din[127:96])
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .start        (ring_start[3]),
+    .start_arfcn  (ring_arfcn),
+    .start_sample (ring_sample),
+    .done         (ring_done[3]),
+    .capturing    (),
+    .rd_en        (rd_en[3]),
+    .rd_addr      (rd_addr),
+    .ram_men      (ring_men[3]),
+    .ram_wen      (ring_wen[3]),
+    .ram_ren      (ring_ren[3]),
+    .ram_addr     (ring_addr[31:24]),
+    .ram_din      (ring_din[127:96])
   );
 
   sram_sp #(
@@ -556,21 +563,22 @@ module chlorite_cse #(
   );
 
   ring_writer u_wr4 (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .start       (ring_start[4]),
-    .start_arfcn (ring_arfcn),
-    .done        (ring_done[4]),
-    .capturing   (),
-    .rd_en       (rd_en[4]),
-    .rd_addr     (rd_addr),
-    .ram_men     (ring_men[4]),
-    .ram_wen     (ring_wen[4]),
-    .ram_ren     (ring_ren[4]),
-    .ram_addr    (ring_addr[39:32]),
-    .ram_din     (ring_din[159:128])
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .start        (ring_start[4]),
+    .start_arfcn  (ring_arfcn),
+    .start_sample (ring_sample),
+    .done         (ring_done[4]),
+    .capturing    (),
+    .rd_en        (rd_en[4]),
+    .rd_addr      (rd_addr),
+    .ram_men      (ring_men[4]),
+    .ram_wen      (ring_wen[4]),
+    .ram_ren      (ring_ren[4]),
+    .ram_addr     (ring_addr[39:32]),
+    .ram_din      (ring_din[159:128])
   );
 
   sram_sp #(
@@ -586,21 +594,22 @@ module chlorite_cse #(
   );
 
   ring_writer u_wr5 (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .start       (ring_start[5]),
-    .start_arfcn (ring_arfcn),
-    .done        (ring_done[5]),
-    .capturing   (),
-    .rd_en       (rd_en[5]),
-    .rd_addr     (rd_addr),
-    .ram_men     (ring_men[5]),
-    .ram_wen     (ring_wen[5]),
-    .ram_ren     (ring_ren[5]),
-    .ram_addr    (ring_addr[47:40]),
-    .ram_din     (ring_din[191:160])
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .start        (ring_start[5]),
+    .start_arfcn  (ring_arfcn),
+    .start_sample (ring_sample),
+    .done         (ring_done[5]),
+    .capturing    (),
+    .rd_en        (rd_en[5]),
+    .rd_addr      (rd_addr),
+    .ram_men      (ring_men[5]),
+    .ram_wen      (ring_wen[5]),
+    .ram_ren      (ring_ren[5]),
+    .ram_addr     (ring_addr[47:40]),
+    .ram_din      (ring_din[191:160])
   );
 
   sram_sp #(

@@ -5,6 +5,7 @@ module ring_writer (
   input  logic [127:0] beat_data,
   input  logic         start,
   input  logic [2:0]   start_arfcn,
+  input  logic [15:0]  start_sample,
   output logic         done,
   output logic         capturing,
   input  logic         rd_en,
@@ -20,11 +21,16 @@ module ring_writer (
   logic [2:0]  select;
   logic [8:0]  position;
   logic        take;
+  logic        first;
+  logic        word_write;
   logic [15:0] sample;
 
-  // a start in the same cycle as a beat makes that beat sample 0 of word 0. The
-  // position wraps to 0 at the end of each capture, so a start needs no reload.
+  // The scheduler opens a window in the slot of its opening beat, after that beat has
+  // passed, and hands over the beat's sample with the start: it is sample 0 of word 0.
+  // A beat in the same cycle as the start is sample 1, so word 0 is written at once.
   assign take = beat_valid && (capturing || start);
+  assign first = start && !capturing;
+  assign word_write = take && (position[0] || first);
 
   assign select = start ? start_arfcn : arfcn;
 
@@ -44,10 +50,10 @@ module ring_writer (
       done <= 1'b0;
     end else begin
       done <= 1'b0;
-      if (start) begin
+      if (first) begin
         capturing <= 1'b1;
-      end
-      if (take) begin
+        position <= take ? 9'd2 : 9'd1;
+      end else if (take) begin
         position <= position + 9'd1;
         if (position == 9'd511) begin
           capturing <= 1'b0;
@@ -70,22 +76,24 @@ module ring_writer (
       ram_wen <= 1'b0;
       ram_ren <= 1'b0;
     end else begin
-      ram_men <= (take && position[0]) || (rd_en && !capturing);
-      ram_wen <= take && position[0];
-      ram_ren <= rd_en && !capturing;
+      ram_men <= word_write || (rd_en && !capturing && !first);
+      ram_wen <= word_write;
+      ram_ren <= rd_en && !capturing && !first;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take && position[0]) begin
-      ram_addr <= position[8:1];
+    if (word_write) begin
+      ram_addr <= first ? 8'd0 : position[8:1];
     end else if (rd_en && !capturing) begin
       ram_addr <= rd_addr;
     end
-    if (take && !position[0]) begin
+    if (first) begin
+      ram_din[15:0] <= start_sample;
+    end else if (take && !position[0]) begin
       ram_din[15:0] <= sample;
     end
-    if (take && position[0]) begin
+    if (word_write) begin
       ram_din[31:16] <= sample;
     end
   end

@@ -4,6 +4,7 @@ module sch_scheduler (
   input  logic          scan_mode,
   input  logic          beat_valid,
   input  logic [15:0]   beat_index,
+  input  logic [127:0]  beat_data,
   input  logic [7:0]    enable,
   input  logic [21:0]   frame_number,
   input  logic [7:0]    cand_valid,
@@ -14,6 +15,7 @@ module sch_scheduler (
   input  logic [8*28-1:0] cand_im,
   output logic [5:0]    ring_start,
   output logic [2:0]    ring_arfcn,
+  output logic [15:0]   ring_sample,
   input  logic [5:0]    ring_done,
   output logic          job_valid,
   input  logic          job_ready,
@@ -49,10 +51,13 @@ module sch_scheduler (
   localparam logic [2:0] WRITE  = 3'd5;
   localparam logic [2:0] PICK   = 3'd6;
 
-  // window starts are stored two beats early because their compare runs two slots
-  // ahead of the opening beat, and the ring must start before that beat arrives
-  localparam logic [15:0] WINDOW_LEAD   = 16'd2318;
-  localparam logic [15:0] DEFER_BEATS   = 16'd30000;
+  // A booking's field holds its window start less one, and a deferred booking's field
+  // its deadline (window start + 30,000). The compare of a slot is made on the beat
+  // index before the slot's beat (see due), so a window opens in the slot of the beat
+  // whose index equals its window start, and a deadline passes in the slot of the beat
+  // after it.
+  localparam logic [15:0] WINDOW_LEAD   = 16'd2319;
+  localparam logic [15:0] DEFER_BEATS   = 16'd30001;
   localparam logic [15:0] FAST_DELAY    = 16'd12;
 
   logic [2:0]        state;
@@ -96,6 +101,9 @@ module sch_scheduler (
   logic              grant;
   logic [2:0]        free_ring;
   logic [15:0]       deadline;
+  logic [127:16]     slot_beat;
+  logic              slot_clk;
+  logic [15:0]       scan_sample;
 
   logic [5:0][7:0]   ring_log;
   logic [5:0]        done_wait;
@@ -246,10 +254,11 @@ module sch_scheduler (
     .angle     (angle)
   );
 
-  // window compares are held through the scan of a slot and reload in its last
-  // cycle, which still shows this slot's beat_index. A booking changed by the scan
-  // or by a new candidate clears its compare instead, because a reload in the same
-  // cycle would still see the old window.
+  // Window compares are held through the scan of a slot and reload in its last
+  // cycle, which still shows this slot's beat_index, so the scan of the slot of beat
+  // m uses the compare of beat m - 1 against the stored window start less one. A
+  // booking changed by the scan or by a new candidate clears its compare instead,
+  // because a reload in the same cycle would still see the old window.
   assign scanning = beat_valid || scan_active;
   assign due_hold = beat_valid || (scan_active && scan_index != 3'd7);
 
@@ -380,6 +389,38 @@ module sch_scheduler (
 
   assign booked = book_valid;
   assign deferred = book_deferred;
+
+  // The slot's beat is kept through the scan, so that a ring opened in the slot's
+  // cycle a takes the beat of the slot as sample 0: cycle 0 reads ARFCN 0 from the
+  // stream, cycles 1 to 7 read ARFCN 1 to 7 from the copy. The writer takes the
+  // sample with its start, a cycle after the scan.
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (beat_valid) begin
+      slot_beat <= beat_data[127:16];
+    end
+  end
+
+  always_comb begin
+    scan_sample = beat_data[15:0];
+    for (int a = 1; a < 8; a++) begin
+      if (!beat_valid && scan_index == 3'(a)) begin
+        scan_sample = slot_beat[16*a +: 16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scanning) begin
+      ring_sample <= scan_sample;
+    end
+  end
 
   // rings
   always_ff @(posedge clk or negedge rst_n) begin

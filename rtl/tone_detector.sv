@@ -66,6 +66,8 @@ module tone_detector (
   logic signed [26:0] margin_power;
   logic signed [26:0] margin;
   logic               positive;
+  logic               powered;
+  logic               timing;
 
   logic [7:0]         run;
   logic               flag_rise;
@@ -322,6 +324,17 @@ module tone_detector (
     end
   end
 
+  // The timing condition also needs pwr_fast of at least 16, a mean power of one:
+  // with zero input the leak leaves values up to 15 in both timing sums, which would
+  // otherwise keep the compare true.
+  always_ff @(posedge gated_clk) begin
+    if (step[11]) begin
+      powered <= pwr_fast > 22'sd15;
+    end
+  end
+
+  assign timing = positive && powered;
+
   // edges of the timing interval are loaded in step 6 of every beat that may start a
   // run (of fast beats when low, of slow beats when high) and kept if the run goes on.
   always_ff @(posedge gated_clk) begin
@@ -334,7 +347,7 @@ module tone_detector (
   end
 
   // timing state, decided in step 13
-  assign settle = high && !positive && zero_run == LAST_ZERO;
+  assign settle = high && !timing && zero_run == LAST_ZERO;
   assign present = step[13] && settle && armed;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -350,7 +363,7 @@ module tone_detector (
       armed <= 1'b0;
     end else if (step[13]) begin
       if (!high) begin
-        if (positive) begin
+        if (timing) begin
           length <= length + 9'd1;
           high <= (length == LAST_RUN);
         end else begin
@@ -364,7 +377,7 @@ module tone_detector (
         if (!length[8]) begin
           length <= length + 9'd1;
         end
-        if (positive) begin
+        if (timing) begin
           zero_run <= 3'd0;
         end else begin
           zero_run <= zero_run + 3'd1;
