@@ -58,6 +58,7 @@ module chlorite_cse #(
   logic [8*16-1:0] cand_fall;
   logic [8*28-1:0] cand_re;
   logic [8*28-1:0] cand_im;
+  logic [8*16-1:0] det_sample;
 
   logic [5:0]    ring_start;
   logic [2:0]    ring_arfcn;
@@ -235,7 +236,8 @@ module chlorite_cse #(
     .cand_rise  (cand_rise[15:0]),
     .cand_fall  (cand_fall[15:0]),
     .cand_re    (cand_re[27:0]),
-    .cand_im    (cand_im[27:0])
+    .cand_im    (cand_im[27:0]),
+    .current    (det_sample[15:0])
   );
 
   tone_detector u_det1 (
@@ -255,7 +257,8 @@ module chlorite_cse #(
     .cand_rise  (cand_rise[31:16]),
     .cand_fall  (cand_fall[31:16]),
     .cand_re    (cand_re[55:28]),
-    .cand_im    (cand_im[55:28])
+    .cand_im    (cand_im[55:28]),
+    .current    (det_sample[31:16])
   );
 
   tone_detector u_det2 (
@@ -275,7 +278,8 @@ module chlorite_cse #(
     .cand_rise  (cand_rise[47:32]),
     .cand_fall  (cand_fall[47:32]),
     .cand_re    (cand_re[83:56]),
-    .cand_im    (cand_im[83:56])
+    .cand_im    (cand_im[83:56]),
+    .current    (det_sample[47:32])
   );
 
   tone_detector u_det3 (
@@ -295,7 +299,8 @@ module chlorite_cse #(
     .cand_rise  (cand_rise[63:48]),
     .cand_fall  (cand_fall[63:48]),
     .cand_re    (cand_re[111:84]),
-    .cand_im    (cand_im[111:84])
+    .cand_im    (cand_im[111:84]),
+    .current    (det_sample[63:48])
   );
 
   tone_detector u_det4 (
@@ -315,7 +320,8 @@ module chlorite_cse #(
     .cand_rise  (cand_rise[79:64]),
     .cand_fall  (cand_fall[79:64]),
     .cand_re    (cand_re[139:112]),
-    .cand_im    (cand_im[139:112])
+    .cand_im    (cand_im[139:112]),
+    .current    (det_sample[79:64])
   );
 
   tone_detector u_det5 (
@@ -335,7 +341,8 @@ module chlorite_cse #(
     .cand_rise  (cand_rise[95:80]),
     .cand_fall  (cand_fall[95:80]),
     .cand_re    (cand_re[167:140]),
-    .cand_im    (cand_im[167:140])
+    .cand_im    (cand_im[167:140]),
+    .current    (det_sample[95:80])
   );
 
   tone_detector u_det6 (
@@ -355,7 +362,8 @@ module chlorite_cse #(
     .cand_rise  (cand_rise[111:96]),
     .cand_fall  (cand_fall[111:96]),
     .cand_re    (cand_re[195:168]),
-    .cand_im    (cand_im[195:168])
+    .cand_im    (cand_im[195:168]),
+    .current    (det_sample[111:96])
   );
 
   tone_detector u_det7 (
@@ -375,7 +383,8 @@ module chlorite_cse #(
     .cand_rise  (cand_rise[127:112]),
     .cand_fall  (cand_fall[127:112]),
     .cand_re    (cand_re[223:196]),
-    .cand_im    (cand_im[223:196])
+    .cand_im    (cand_im[223:196]),
+    .current    (det_sample[127:112])
   );
 
   // scheduler and candidate log
@@ -385,7 +394,8 @@ module chlorite_cse #(
     .scan_mode     (scan_mode),
     .beat_valid    (beat_valid),
     .beat_index    (beat_index),
-    .beat_data     (beat_data),
+    .beat_first    (beat_data[15:0]),
+    .det_sample    (det_sample),
     .enable        (enable),
     .frame_number  (frame_latched),
     .cand_valid    (cand_valid),

@@ -4,7 +4,8 @@ module sch_scheduler (
   input  logic          scan_mode,
   input  logic          beat_valid,
   input  logic [15:0]   beat_index,
-  input  logic [127:0]  beat_data,
+  input  logic [15:0]   beat_first,
+  input  logic [8*16-1:0] det_sample,
   input  logic [7:0]    enable,
   input  logic [21:0]   frame_number,
   input  logic [7:0]    cand_valid,
@@ -90,6 +91,8 @@ module sch_scheduler (
   logic              book_clk;
   logic [7:0]        due;
   logic [7:0]        reached;
+  logic [15:0]       fresh_field;
+  logic              fresh_reached;
 
   logic              scan_active;
   logic [2:0]        scan_index;
@@ -101,8 +104,6 @@ module sch_scheduler (
   logic              grant;
   logic [2:0]        free_ring;
   logic [15:0]       deadline;
-  logic [127:16]     slot_beat;
-  logic              slot_clk;
   logic [15:0]       scan_sample;
 
   logic [5:0][7:0]   ring_log;
@@ -257,8 +258,10 @@ module sch_scheduler (
   // Window compares are held through the scan of a slot and reload in its last
   // cycle, which still shows this slot's beat_index, so the scan of the slot of beat
   // m uses the compare of beat m - 1 against the stored window start less one. A
-  // booking changed by the scan or by a new candidate clears its compare instead,
-  // because a reload in the same cycle would still see the old window.
+  // booking changed by the scan clears its compare, because a reload in the same
+  // cycle would still see the old field. A new booking outside a scan is compared
+  // with its new field at once, so that a window start that has passed opens at the
+  // next beat even when that beat follows in the next cycle.
   assign scanning = beat_valid || scan_active;
   assign due_hold = beat_valid || (scan_active && scan_index != 3'd7);
 
@@ -268,12 +271,17 @@ module sch_scheduler (
     end
   end
 
+  assign fresh_field = cand_ram_din[28:13] + WINDOW_LEAD;
+  assign fresh_reached = (beat_index - fresh_field) < 16'h8000;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       due <= 8'd0;
     end else begin
       for (int a = 0; a < 8; a++) begin
-        if ((write_now && write_arfcn == 3'(a)) || (scan_act && scan_index == 3'(a))) begin
+        if (write_now && write_arfcn == 3'(a)) begin
+          due[a] <= !due_hold && fresh_reached;
+        end else if (scan_act && scan_index == 3'(a)) begin
           due[a] <= 1'b0;
         end else if (!due_hold) begin
           due[a] <= reached[a];
@@ -379,7 +387,7 @@ module sch_scheduler (
   always_ff @(posedge book_clk) begin
     for (int a = 0; a < 8; a++) begin
       if (write_now && write_arfcn == 3'(a)) begin
-        book_field[a] <= cand_ram_din[28:13] + WINDOW_LEAD;
+        book_field[a] <= fresh_field;
         book_log[a] <= cand_next;
       end else if (scan_act && scan_index == 3'(a) && !book_waiting[a] && !grant) begin
         book_field[a] <= deadline;
@@ -390,28 +398,15 @@ module sch_scheduler (
   assign booked = book_valid;
   assign deferred = book_deferred;
 
-  // The slot's beat is kept through the scan, so that a ring opened in the slot's
-  // cycle a takes the beat of the slot as sample 0: cycle 0 reads ARFCN 0 from the
-  // stream, cycles 1 to 7 read ARFCN 1 to 7 from the copy. The writer takes the
-  // sample with its start, a cycle after the scan.
-  clock_gate u_slot_gate (
-    .clk         (clk),
-    .enable      (beat_valid),
-    .test_enable (scan_mode),
-    .gated_clk   (slot_clk)
-  );
-
-  always_ff @(posedge slot_clk) begin
-    if (beat_valid) begin
-      slot_beat <= beat_data[127:16];
-    end
-  end
-
+  // A ring opened in cycle a of a slot takes the slot's beat as sample 0, and the
+  // writer takes it with its start, a cycle after the scan. Cycle 0 reads ARFCN 0
+  // from the stream. In cycles 1 to 8 each enabled detector still holds the slot's
+  // sample in its history, and only an enabled ARFCN opens a window.
   always_comb begin
-    scan_sample = beat_data[15:0];
+    scan_sample = beat_first;
     for (int a = 1; a < 8; a++) begin
-      if (!beat_valid && scan_index == 3'(a)) begin
-        scan_sample = slot_beat[16*a +: 16];
+      if (scan_index == 3'(a)) begin
+        scan_sample = det_sample[16*a +: 16];
       end
     end
   end

@@ -15,7 +15,8 @@ module tone_detector (
   output logic [15:0] cand_rise,
   output logic [15:0] cand_fall,
   output logic [27:0] cand_re,
-  output logic [27:0] cand_im
+  output logic [27:0] cand_im,
+  output logic [15:0] current
 );
 
   localparam logic [2:0] LAST_ZERO = 3'd7;
@@ -136,6 +137,8 @@ module tone_detector (
       lag_q <= prev_q;
     end
   end
+
+  assign current = {cur_q, cur_i};
 
   // shared multiplier: I*I, Q*Q, Q*I2, I*Q2, I*I2, I*I2, Q*Q2 in steps 0 to 6, with its
   // operands registered one step ahead (those of step 0 straight from the beat)
@@ -326,13 +329,8 @@ module tone_detector (
 
   // The timing condition also needs pwr_fast of at least 16, a mean power of one:
   // with zero input the leak leaves values up to 15 in both timing sums, which would
-  // otherwise keep the compare true.
-  always_ff @(posedge gated_clk) begin
-    if (step[11]) begin
-      powered <= pwr_fast > 22'sd15;
-    end
-  end
-
+  // otherwise keep the compare true. pwr_fast holds this beat's value up to step 13.
+  assign powered = pwr_fast > 22'sd15;
   assign timing = positive && powered;
 
   // edges of the timing interval are loaded in step 6 of every beat that may start a
