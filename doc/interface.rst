@@ -290,7 +290,7 @@ Status word
    * - [27:24]
      - L of the request
    * - [23:16]
-     - CELL_READ: number of cells returned, min(L, cells queued). Other operations: 0.
+     - CELL_READ answered OK: number of cells returned, min(L, cells queued). Otherwise 0.
    * - [15:4]
      - 0
    * - [3:0]
@@ -459,7 +459,8 @@ Registers and units
      - The new enables apply from the next beat. A rising enable clears its detector, which starts from its reset
        state. A falling enable stops the detector's clock, discards its pending candidate and cancels its
        booking or deferral at once. A capture or resolution already under way for that ARFCN completes, and its
-       cell can still be queued.
+       cell can still be queued. A candidate that the scheduler has already taken is still logged and counted,
+       and it is booked only if its ARFCN is enabled again by the time its log entry is written.
    * - A write to DETECT while a detector is counting a run, is armed or has a candidate pending
      - The new settings apply to the flags from the next beat. The sums are not cleared, so a flag near the
        change may rise late, early or not at all. The timing, the tone sums and a pending candidate do not
@@ -565,8 +566,10 @@ is reset.
        executed and answered OK.
    * - Both resets
      - The outcomes of the two resets combine. A word taken while the fabric's view shows the core in reset
-       belongs to a packet that is answered RESET. A request presented in the first cycle after the later of
-       the two pins rises is executed and answered OK.
+       belongs to a packet that is answered RESET. A request with a word taken while ``core_rst_n`` is low is
+       answered RESET. When ``core_rst_n`` rises within one fabric cycle of that word, it may instead be
+       executed after the core reset and answered OK. A request presented in the first cycle after the later
+       of the two pins rises is executed and answered OK.
 
 The minimum length of each reset is given in the specification. A core reset returns every register to its reset
 value, so the host must write ENABLE and IRQ_ENABLE again after it, and DETECT unless its reset value is wanted.
