@@ -35,8 +35,9 @@ Units of measure
    * - beat
      - One sample instant for all eight ARFCNs, carried by one 128-bit transfer. A symbol takes two beats.
    * - beat index
-     - Count of beats accepted since the core reset, modulo 2\ :sup:`16`. Every beat quantity in this document
-       (rise, fall, centre, window start, deadline) is a beat index and is compared modulo 2\ :sup:`16`.
+     - Count of beats accepted since the core reset, modulo 2\ :sup:`16`. The first beat after a core reset
+       has index 0. Every beat quantity in this document (rise, fall, centre, window start, deadline) is a beat
+       index and is compared modulo 2\ :sup:`16`.
    * - beat slot
      - Eight core cycles, the shortest spacing of two beats inside the core.
    * - symbol
@@ -204,7 +205,10 @@ the frequency of the candidate come from the timing sums and the tone sums below
 
 **Timing intervals.** The timing condition of beat n is::
 
-   fast(n) = (9 * pwr_fast < 16 * im_fast)
+   fast(n) = (9 * pwr_fast < 16 * im_fast) and (pwr_fast >= 16)
+
+The floor on ``pwr_fast`` is a mean power of one. Without it a channel that the channelizer sets to zero would
+hold ``fast`` at 1, because the leak leaves every value from 0 to 15 in both timing sums unchanged.
 
 A two-state machine finds the intervals in which ``fast`` holds, each edge qualified by 8 beats:
 
@@ -266,7 +270,9 @@ runs, and the detector starts from its reset state.
 Coarse frequency
 ----------------
 
-The scheduler serves the detectors' pending candidates in round-robin order. For each candidate the CORDIC
+The scheduler serves the detectors' pending candidates in round-robin order. It serves them one at a time, takes
+a candidate that is presented while it is idle within two cycles, and spends 42 to 72 cycles on each, depending on
+the size of the tone sums. For each candidate the CORDIC
 (``u_sched.u_cordic``, iterative vectoring) computes the angle atan2(``im_sum``, ``re_sum``) as a 16-bit value in
 phase units, within 2 units of the exact angle. Both sums are first shifted right (arithmetic shift) by the
 smallest common amount that brings both into the 22-bit signed range of the CORDIC. The angle is the coarse
@@ -325,7 +331,8 @@ at each ratio for the timing and the frequency, and 192 at each ratio for every 
 
 The timing threshold of 9/16, the qualification of 8 beats and the delay of 12 beats were chosen among thresholds
 of 8/16 to 10/16 and qualifications of 4 to 12 beats. With them no FCCH is split or missed from 8 dB up, 19 of
-2,048 FCCHs are split at 5 dB, and the midpoint lags the burst centre by 12.25 beats on average.
+2,048 FCCHs are split at 5 dB, and the midpoint lags the burst centre by 12.25 beats on average. No burst or traffic
+of the study brings ``pwr_fast`` near its floor, so the floor changes none of these figures.
 
 A flag setting is allowed when it gives no candidate away from an FCCH, exactly one candidate for every FCCH from
 8 dB up, and a window start within 24 beats of the search centre, against the search's 32 beats on each side.
@@ -405,7 +412,7 @@ writer latches the ARFCN and captures the next 512 beats of that ARFCN, starting
 2w + s of the window is sample s of word w, and it is stored in bits [16s+15:16s] of the word as {Q, I}. The
 word is written after its second sample. After word 255 the writer reports the capture done, and the scheduler
 queues a resolve job (ring, ARFCN, log index, coarse frequency) in an eight-entry queue in the order in which the
-captures complete. The queue cannot overflow, because every job holds a ring and there are six rings.
+captures complete. Captures that complete at the same beat are queued in ring order. The queue cannot overflow, because every job holds a ring and there are six rings.
 
 A ring is held from the opening of its window until the resolver has made its last read of it. While a writer
 is not capturing it passes the resolver's reads to its ring. The SRAM inputs are driven from flops.
@@ -519,7 +526,7 @@ computed from the peak pair as follows::
 A burst sample of amplitude \|acc\|/64 along the peak's phase, which is the mean amplitude of the training
 symbols, then gives a soft value between 3 and 5. A positive value means bit 0. The 4-bit values go to the
 decoder in the order of the re-read, with the job's ARFCN, log index, peak h and peak bin. The ring is released
-after the re-read's last read.
+after the re-read's last read, 57 core cycles before the decoder's result for the job.
 
 Decoding
 --------
@@ -626,8 +633,9 @@ a record or a parity failure. The schedule below follows from the read order abo
 The same schedule gives about 2,050 cycles at 32 lanes and about 2,240 at 40 lanes. The first job after a core
 reset takes ``LANES`` cycles more for the extra drain. The peak's normalization takes a data-dependent number of
 cycles, so RESOLVE varies by a few cycles from job to job (2,698 to 2,701 in the testbench's runs, and 2,725 for
-the first job after a reset). A capture takes 512 beats, which is at least 4,096 core
-cycles, so the resolver keeps up with six rings even at the highest beat rate. The workload run of the testbench
+the first job after a reset). A capture takes 512 beats, at least 4,096 core cycles at
+the highest beat rate and about 125,000 at the channelizer's rate, so the resolver keeps up with one ring that
+captures without a break at the highest rate, and with all six rings at the channelizer's rate. The workload run of the testbench
 reads RESOLVE at the end and reports the longest time and the pass count.
 
 Resets
@@ -717,8 +725,8 @@ core edge, so eight fabric cycles (about 18 core cycles) also cover the core's c
      - 126.67 ns for ``core_rst_n``
 
 The testbench applies the resets at these lengths, alone and together, in mid-traffic and in each cycle of a
-transfer between the clocks. It holds ``core_rst_n`` for 127.84 ns, the 17 cycles of the 7.52 ns core clock of
-releases 1.0 and 1.1, so at 6.667 ns it tests 1.17 ns above the minimum.
+transfer between the clocks. It derives the length of ``core_rst_n`` from the rule above and the core period of
+the run, so it holds the pin for 126.67 ns at 6.667 ns.
 
 Saturation and overflow
 =======================
@@ -1168,8 +1176,7 @@ Requirements and checks
    * - Resets at the minimum length, alone and together, from a random state and in each cycle of a transfer
        between the clocks
      - reset_core, reset_fabric, reset_both
-     - ``core_rst_n`` lasts 127.84 ns (release 1.1's minimum of 17 cycles at 7.52 ns, 1.17 ns above release 1.2's)
-       and ``fabric_rst_n`` 121.2 ns. The power-on reset of each run holds its
+     - ``core_rst_n`` lasts 126.67 ns (19 core cycles) and ``fabric_rst_n`` 121.2 ns. The power-on reset of each run holds its
        pin, or both, for exactly that length from the flops' start state, which is zero in the bench check, all
        ones in the mutant runs and random in gate-level simulation. Each trial of a sweep starts one core period
        later in the transfer than the one before, with a random part and after a random wait, over twice the

@@ -49,3 +49,12 @@ beats of traffic alone. Of the 14,336 bursts, 13 (0.09%) still landed more than 
 34.5 beats, where traffic next to the FCCH looked like the tone. At 5 dB, 0.9% of the bursts split in two. These
 remain as known limits. The testbench's hypotheses run compares the peak hypothesis of every cell with the model's,
 which holds only if the RTL opens each window at the beat that the model predicts.
+
+Power floor
+-----------
+
+With zero input the leak leaves every value from 0 to 15 in both timing sums, so 9 x 15 < 16 x 15 held the timing
+machine in HIGH through a silence after an FCCH, and the candidate came at the end of the silence. The timing
+condition now also needs ``pwr_fast`` of at least 16. The study, run again with the floor in the model, printed the
+same output line for line as before it (every table above and in the specification), since no burst or traffic of
+the study brings ``pwr_fast`` below 16. The test cases written by the model were unchanged as well.
