@@ -327,10 +327,14 @@ module tone_detector (
     end
   end
 
-  // The timing condition also needs pwr_fast of at least 16, a mean power of one:
-  // with zero input the leak leaves values up to 15 in both timing sums, which would
-  // otherwise keep the compare true. pwr_fast holds this beat's value up to step 13.
-  assign powered = pwr_fast > 22'sd15;
+  // A beat of zero power is no tone. Through a silence both timing sums only decay,
+  // by the same factor, so their compare alone would hold the interval open. The
+  // sample is taken in step 7, its last step before the next beat can replace it.
+  always_ff @(posedge gated_clk) begin
+    if (step[7]) begin
+      powered <= (cur_i != 8'sd0) || (cur_q != 8'sd0);
+    end
+  end
   assign timing = positive && powered;
 
   // edges of the timing interval are loaded in step 6 of every beat that may start a
