@@ -44,7 +44,7 @@ class Trials:
         self.timing = tone_detector.timing_sums(self.product)
 
     def intervals(self, fast_num, qualify):
-        level = tone_detector.fast(self.timing, fast_num)
+        level = tone_detector.fast(self.timing, self.product[2], fast_num)
         return [tone_detector.intervals(level[:, trial], self.product[0, :, trial], self.product[1, :, trial], qualify)
                 for trial in range(self.trials)]
 
@@ -215,7 +215,7 @@ def main():
     frequency_table(trials)
 
     traffic = traffic_product(900)
-    fast_level = tone_detector.fast(tone_detector.timing_sums(traffic))
+    fast_level = tone_detector.fast(tone_detector.timing_sums(traffic), traffic[2])
     traffic_intervals = [tone_detector.intervals(fast_level[:, stream], traffic[0, :, stream], traffic[1, :, stream])
                          for stream in range(TRAFFIC_STREAMS)]
 

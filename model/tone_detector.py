@@ -4,7 +4,6 @@ ACC_MIN = -(1 << 21)
 ACC_MAX = (1 << 21) - 1
 FAST_SHIFT = 4
 FAST_NUM = 9
-POWER_FLOOR = 16
 QUALIFY = 8
 SUM_BEATS = 256
 
@@ -49,9 +48,9 @@ def above(sums, thr):
     return 16 * sums[0] > thr * sums[1]
 
 
-def fast(sums, fast_num=FAST_NUM):
-    # zero power is no tone: with zero input the leak leaves up to 15 in both sums
-    return (fast_num * sums[1] < 16 * sums[0]) & (sums[1] >= POWER_FLOOR)
+def fast(sums, power, fast_num=FAST_NUM):
+    # a beat of zero power is no tone, since both sums only decay through a silence
+    return (fast_num * sums[1] < 16 * sums[0]) & (power > 0)
 
 
 def runs(level):
@@ -115,7 +114,7 @@ def arm(rises, interval_list):
 def candidates(in_phase, quadrature, shift, thr, count):
     product = products(in_phase, quadrature)
     level = above(detection_sums(product, shift), thr)
-    timing = fast(timing_sums(product))
+    timing = fast(timing_sums(product), product[2])
     found = []
     for stream in range(level.shape[1]):
         qualified = intervals(timing[:, stream], product[0, :, stream], product[1, :, stream])
