@@ -76,9 +76,9 @@ module ring_writer (
       ram_wen <= 1'b0;
       ram_ren <= 1'b0;
     end else begin
-      ram_men <= word_write || (rd_en && !capturing && !first);
+      ram_men <= word_write || (rd_en && !capturing);
       ram_wen <= word_write;
-      ram_ren <= rd_en && !capturing && !first;
+      ram_ren <= rd_en && !capturing;
     end
   end
 

@@ -67,6 +67,7 @@ module tone_detector (
   logic signed [26:0] margin_power;
   logic signed [26:0] margin;
   logic               positive;
+  logic               power_zero;
   logic               powered;
   logic               timing;
 
@@ -329,10 +330,14 @@ module tone_detector (
 
   // A beat of zero power is no tone. Through a silence both timing sums only decay,
   // by the same factor, so their compare alone would hold the interval open. The
-  // sample is taken in step 7, its last step before the next beat can replace it.
+  // power is in corr in step 3, and its flag moves on in step 9, before the next
+  // beat's step 3 can replace it.
   always_ff @(posedge gated_clk) begin
-    if (step[7]) begin
-      powered <= (cur_i != 8'sd0) || (cur_q != 8'sd0);
+    if (step[3]) begin
+      power_zero <= corr == 17'sd0;
+    end
+    if (step[9]) begin
+      powered <= !power_zero;
     end
   end
   assign timing = positive && powered;
