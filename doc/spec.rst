@@ -205,10 +205,11 @@ the frequency of the candidate come from the timing sums and the tone sums below
 
 **Timing intervals.** The timing condition of beat n is::
 
-   fast(n) = (9 * pwr_fast < 16 * im_fast) and (pwr_fast >= 16)
+   fast(n) = (9 * pwr_fast < 16 * im_fast) and (power(n) > 0)
 
-The floor on ``pwr_fast`` is a mean power of one. Without it a channel that the channelizer sets to zero would
-hold ``fast`` at 1, because the leak leaves every value from 0 to 15 in both timing sums unchanged.
+A beat of zero power is no tone. Through a silence (a channel that the channelizer sets to zero) both timing sums
+only decay, by the same factor, so the compare of the sums alone would hold ``fast`` at 1 until the signal returns.
+With the second term an interval ends 8 beats after the tone, and its fall beat is the first beat of zero power.
 
 A two-state machine finds the intervals in which ``fast`` holds, each edge qualified by 8 beats:
 
@@ -259,7 +260,8 @@ step 5, before it is read. Every unit takes its operands from registers:
    * - 11
      - the run counter and the flag
    * - 13
-     - the timing state machine and the candidate, whose edge beats were taken in step 6
+     - the timing state machine and the candidate, whose edge beats were taken in step 6, with the zero-power
+       term from the power product of step 2
 
 A candidate is therefore presented 15 cycles after its last beat was taken.
 
@@ -331,8 +333,8 @@ at each ratio for the timing and the frequency, and 192 at each ratio for every 
 
 The timing threshold of 9/16, the qualification of 8 beats and the delay of 12 beats were chosen among thresholds
 of 8/16 to 10/16 and qualifications of 4 to 12 beats. With them no FCCH is split or missed from 8 dB up, 19 of
-2,048 FCCHs are split at 5 dB, and the midpoint lags the burst centre by 12.25 beats on average. No burst or traffic
-of the study brings ``pwr_fast`` near its floor, so the floor changes none of these figures.
+2,048 FCCHs are split at 5 dB, and the midpoint lags the burst centre by 12.25 beats on average. Run again with the
+zero-power term, the study gives the same figures.
 
 A flag setting is allowed when it gives no candidate away from an FCCH, exactly one candidate for every FCCH from
 8 dB up, and a window start within 24 beats of the search centre, against the search's 32 beats on each side.
@@ -1115,6 +1117,20 @@ together they must take less than 40 s in Verilator.
    * - candidates
      - Cases candidates_close, candidates_cancel, candidates_restart and candidates_zero, then the two deferral
        cancel phases below
+   * - opening
+     - Three trials in the testbench's own stream, in which ARFCNs 0 to 5 take the six rings and ARFCN 6's window
+       opens at beat ws while their jobs wait. The stream stands after beat ws - 1 or ws - 2 until every ring is
+       free, or it comes at the channelizer's rate (239 to 259 cycles a beat) with the first ring released in the
+       gap before beat ws.
+   * - late_booking
+     - Case late_booking, a tone of 16 FCCH bursts whose candidate comes 63 beats after its window start, with
+       the stream standing until the booking shows in RINGS
+   * - deadline
+     - Two trials in the testbench's own stream with ARFCNs 6 and 7 deferred behind ARFCNs 0 to 5. The stream
+       stands after each beat from ARFCN 6's deadline - 2 to its deadline + 1, and ARFCN 7's next candidate comes
+       at its own deadline - 1 or deadline.
+   * - silence
+     - Case silence, a clean FCCH on ARFCNs 0 to 2 followed by 600, 885 and 2,100 beats of I = Q = 0
 
 In the first deferral cancel phase the testbench makes its own stream, a tone of 296 beats on chosen ARFCNs and noise
 elsewhere. ARFCNs 0 to 5 open their windows together and take the six rings, and ARFCN 6 opens about 40 beats later
@@ -1164,6 +1180,20 @@ Requirements and checks
        reset, no response to a request that it cuts, a WRITE either whole or without effect, registers kept,
        stream beats taken during the reset, the cells of a cut CELL_READ still queued, and the cells of a
        CELL_READ whose last word was acknowledged before the reset removed, with no further response
+   * - A window opens at its window start, and one whose start has passed opens at the current beat
+     - opening, late_booking
+     - RINGS with ARFCN 6 booked and no ring busy while the stream stands before beat ws, ring 0 taken with no
+       deferral after it, a ring released in the last gap before beat ws taken at ws, FCCH_COUNT without a
+       deferral, and in late_booking a peak h that makes the beat after the candidate sample 0
+   * - A deferral is cancelled once its deadline has passed, and a candidate before then keeps it
+     - deadline
+     - RINGS with ARFCNs 6 and 7 deferred up to beat deadline and ARFCN 6 cancelled after beat deadline + 1,
+       ARFCN 7's new booking deferred and counted without a further deferral, and its window taking ring 0 at
+       its own window start
+   * - Exact zeros after an FCCH end its timing interval 8 beats after the tone
+     - silence
+     - RINGS with each ARFCN booked 16 beats after its burst ends, the candidate log with each fall beat at the
+       first zero, and every SCH decoded
    * - A disable cancels the ARFCN's booking, deferral and pending candidate
      - candidates
      - RINGS without the booking and the deferral at once and after the enable, FCCH_COUNT without a further

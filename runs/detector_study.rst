@@ -50,11 +50,14 @@ beats of traffic alone. Of the 14,336 bursts, 13 (0.09%) still landed more than 
 remain as known limits. The testbench's hypotheses run compares the peak hypothesis of every cell with the model's,
 which holds only if the RTL opens each window at the beat that the model predicts.
 
-Power floor
------------
+Zero power
+----------
 
-With zero input the leak leaves every value from 0 to 15 in both timing sums, so 9 x 15 < 16 x 15 held the timing
-machine in HIGH through a silence after an FCCH, and the candidate came at the end of the silence. The timing
-condition now also needs ``pwr_fast`` of at least 16. The study, run again with the floor in the model, printed the
-same output line for line as before it (every table above and in the specification), since no burst or traffic of
-the study brings ``pwr_fast`` below 16. The test cases written by the model were unchanged as well.
+With zero input the leak leaves every value from 0 to 15 in both timing sums, and through a silence after an FCCH
+both sums decay by the same factor, so the compare 9 x pwr_fast < 16 x im_fast held the timing machine in HIGH until
+the signal returned, and the candidate came half the silence late. A floor of 16 on ``pwr_fast`` was tried first
+in the model and the RTL. It ended the interval only about 136 beats after an amplitude-60 tone, so the testbench's
+silence run still saw its three windows open 64 to 66 beats late and every SCH fail parity. The timing condition
+now also needs the beat's own power to be nonzero, which ends the interval 8 beats after the tone. The study, run
+again with each of the two forms in the model, printed the same output line for line as before the change (every
+table above and in the specification).
