@@ -69,7 +69,11 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=port",
-      "+test=candidates"
+      "+test=candidates",
+      "+test=opening",
+      "+test=late_booking",
+      "+test=deadline",
+      "+test=silence"
     ]
   },
   "spec": "doc/spec.rst",

@@ -52,6 +52,7 @@ TIMING_MARGIN = 8
 CIRCLE = ((90, 0), (64, 64), (0, 90), (-64, 64), (-90, 0), (-64, -64), (0, -90), (64, -64))
 ZERO_RISE = 11
 ZERO_FALL = 8
+ZERO_PIVOT = (0, 90)
 ZERO_LAST = (64, 64)
 ZERO_ARFCN = 2
 TONE_ARFCN = 5
@@ -66,6 +67,24 @@ ALLOWED = ((0, 5, 10, 96, 255), (3, 6, 8, 64, 128))
 # field-order example of 3GPP TS 44.018 section 10.5.2.34: only d0 and d1 are set on air
 EXAMPLE_BSIC = 0
 EXAMPLE_FIELDS = (1536, 0, 0)
+
+# a tone of 16 FCCH bursts back to back (2,368 zero bits), whose window start has passed when it is booked
+LATE_ARFCN = 2
+LATE_START = 100
+LATE_BURSTS = 16
+LATE_AMPLITUDE = 60.0
+LATE_FREQUENCY = -300.0
+LATE_BSIC = 60
+LATE_FRAME = 171707
+LATE_SCH_DELAY = 25
+LATE_TAIL = 700
+LATE_OPENING = 128
+
+# exact zeros after the FCCH of each ARFCN, and the beats after the burst by which its candidate must be booked
+SILENCE_BEATS = (600, 885, 2100)
+SILENCE_AMPLITUDE = 60.0
+SILENCE_BOOKED = 16
+SILENCE_SPREAD = 6
 
 
 def first_frame(generator):
@@ -448,7 +467,7 @@ def zero_sums():
     case.timed = False
     case.writes = []
     case.plan = None
-    samples = [CIRCLE[n % len(CIRCLE)] for n in range(ZERO_RISE)] + [(0, 0)]
+    samples = [CIRCLE[n % len(CIRCLE)] for n in range(ZERO_RISE)] + [ZERO_PIVOT]
     samples += [CIRCLE[(ZERO_RISE - 3 - m) % len(CIRCLE)] for m in range(ZERO_FALL - 1)] + [ZERO_LAST]
     tone = [CIRCLE[n % len(CIRCLE)] for n in range(scheduler.FCCH_BEATS)]
     tone += [CIRCLE[(scheduler.FCCH_BEATS - 2 - m) % len(CIRCLE)] for m in range(ZERO_FALL)]
@@ -468,6 +487,146 @@ def zero_sums():
 
     case.checks = [zero]
     return case
+
+
+def late_booking():
+    # the candidate comes after its window start, so its window opens at the beat after it; the stream
+    # stands after the candidate's beat until RINGS shows the booking, and the SCH follows 25 beats later
+    case = scenario.Case("late_booking", LATE_START + LATE_BURSTS * scheduler.FCCH_BEATS + LATE_TAIL, *DETECT,
+                         enable=1 << LATE_ARFCN, seed=41)
+    case.compare_hypothesis = True
+    carrier = case.carrier(LATE_ARFCN, LATE_AMPLITUDE, None, LATE_FREQUENCY)
+    for burst_index in range(LATE_BURSTS):
+        carrier.fcch(LATE_START + burst_index * scheduler.FCCH_BEATS)
+    carrier.bursts[0].update(bsic=LATE_BSIC, frame=LATE_FRAME, sch_beat=float(case.beats - scheduler.WINDOW_BEATS))
+    case.writes = []
+    case.evaluate = evaluate_late
+    return case
+
+
+def evaluate_late(case):
+    burst = case.carriers[LATE_ARFCN].bursts[0]
+    for attempt in range(scenario.PLACEMENT_ATTEMPTS):
+        in_phase, quadrature = scenario.build_stream(case)
+        found = scenario.detect(case, in_phase, quadrature)
+        if len(found) != 1:
+            raise ValueError("late_booking: %d candidates" % len(found))
+        presented = found[0]["end"]
+        if burst["sch_beat"] == presented + LATE_SCH_DELAY:
+            break
+        burst["sch_beat"] = float(presented + LATE_SCH_DELAY)
+    else:
+        raise ValueError("late_booking: SCH placement did not settle")
+
+    entry = found[0]
+    entry["burst"] = burst
+    if not 0 < (presented - entry["window"]) % scheduler.BEAT_MODULUS < 32768:
+        raise ValueError("late_booking: window start %d has not passed at beat %d" % (entry["window"], presented))
+    case.writes = [(presented + 1, case.enable)]
+    result = schedule_writes(case, found)
+    if [capture["opened"] for capture in result["captures"]] != [presented + 1]:
+        raise ValueError("late_booking: windows open at %s" % [capture["opened"] for capture in result["captures"]])
+    result["found"] = found
+
+    cells, parity_failures, checks = scenario.resolve_captures(case, found, result, in_phase, quadrature, 0)
+    checks.append("candidate at beat %d, %d beats after its window start %d; the window opens at beat %d"
+                  % (presented, presented - entry["window"], entry["window"], presented + 1))
+    mask = (scenario.CHECK_CANDIDATES | scenario.CHECK_DEFERRALS | scenario.CHECK_CELLS | scenario.CHECK_PARITY
+            | scenario.CHECK_HYPOTHESIS | scenario.CHECK_ORDER | LATE_OPENING)
+    return {
+        "in_phase": in_phase,
+        "quadrature": quadrature,
+        "found": found,
+        "schedule": result,
+        "cells": cells,
+        "summary": [case.beats, len(found), result["deferrals"], len(cells), parity_failures, mask],
+        "checks": checks,
+    }
+
+
+def silence():
+    # a clean FCCH on ARFCNs 0 to 2, each followed by exact zeros from its last symbol on; zero power is no
+    # tone, so each candidate must be booked within 16 beats of the burst's end and its SCH decoded one frame
+    # after the FCCH
+    case = scenario.Case("silence", 200 + STAGGER * (len(SILENCE_BEATS) - 1) + WINDOW_END, *DETECT,
+                         enable=(1 << len(SILENCE_BEATS)) - 1, seed=42)
+    case.compare_hypothesis = True
+    case.patterns = {}
+    case.writes = []
+    generator = np.random.default_rng(case.seed)
+    cells = Cells(generator)
+    for arfcn, beats in enumerate(SILENCE_BEATS):
+        carrier = case.carrier(arfcn, SILENCE_AMPLITUDE, None, float(generator.uniform(-1500.0, 1500.0)))
+        cells.add(carrier, arfcn, 200 + STAGGER * arfcn)
+        end = 200 + STAGGER * arfcn + 2 * sch_code.BURST_LENGTH - 2
+        case.patterns[arfcn] = (end, [(0, 0)] * beats)
+        case.writes.append((end + SILENCE_BOOKED, case.enable))
+    case.evaluate = evaluate_silence
+    return case
+
+
+def evaluate_silence(case):
+    in_phase, quadrature = scenario.build_stream(case)
+    apply_patterns(case, in_phase, quadrature)
+    found = scenario.detect(case, in_phase, quadrature)
+    scenario.match_bursts(case, found, 0)
+    result = schedule_writes(case, found)
+    result["found"] = found
+
+    # each interval falls at the first zero, and the write after it sees the booking
+    booked = 0
+    for arfcn, (end, zeros) in sorted(case.patterns.items()):
+        burst = case.carriers[arfcn].bursts[0]
+        if end + len(zeros) > burst["sch_beat"] - 2:
+            raise ValueError("silence: the zeros of ARFCN %d reach its SCH" % arfcn)
+        own = [entry for entry in found if entry["arfcn"] == arfcn]
+        if [entry["fall"] for entry in own] != [end]:
+            raise ValueError("silence: ARFCN %d falls at %s, the zeros start at %d"
+                             % (arfcn, [entry["fall"] for entry in own], end))
+        booked |= 1 << arfcn
+        if result["snapshots"][end + SILENCE_BOOKED] != (booked, 0):
+            raise ValueError("silence: bookings %s at beat %d" % (result["snapshots"][end + SILENCE_BOOKED],
+                                                                    end + SILENCE_BOOKED))
+
+    baseline = scenario.outcome(result)
+    for resolve_beats in scenario.RESOLVE_SWEEP:
+        for done_beats in scenario.DONE_SWEEP:
+            trial = scenario.outcome(schedule_writes(case, found, resolve_beats=resolve_beats, done_beats=done_beats))
+            if trial != baseline:
+                raise ValueError("silence: ring outcome depends on the resolution time (%d beats)" % resolve_beats)
+    if result["deferrals"] or any(event[0] == "replaced" for event in result["events"]):
+        raise ValueError("silence: a deferral or a replaced booking")
+
+    # every SCH also decodes from windows a few beats either side
+    for entry in found:
+        burst = entry["burst"]
+        for offset in range(-SILENCE_SPREAD, SILENCE_SPREAD + 1):
+            start = entry["window"] + offset
+            window = (in_phase[start:start + scheduler.WINDOW_BEATS, entry["arfcn"]]
+                      + 1j * quadrature[start:start + scheduler.WINDOW_BEATS, entry["arfcn"]])
+            decoded = resolver.resolve(window, entry["coarse"])
+            if not decoded["parity_ok"] or decoded["bsic"] != burst["bsic"] or decoded["frame"] != burst["frame"]:
+                raise ValueError("silence: ARFCN %d fails to decode from beat %d" % (entry["arfcn"], start))
+
+    cells, parity_failures, checks = scenario.resolve_captures(case, found, result, in_phase, quadrature, 0)
+    checks.append("zeros of %s beats after the FCCHs, each interval falling at the first zero; every SCH decodes "
+                  "from windows up to %d beats either side"
+                  % (", ".join(str(len(zeros)) for _, zeros in case.patterns.values()), SILENCE_SPREAD))
+    windows = [capture["opened"] for capture in result["captures"]]
+    mask = scenario.CHECK_CANDIDATES | scenario.CHECK_DEFERRALS | scenario.CHECK_CELLS | scenario.CHECK_PARITY
+    if case.compare_hypothesis:
+        mask |= scenario.CHECK_HYPOTHESIS
+    if len(set(windows)) == len(windows):
+        mask |= scenario.CHECK_ORDER
+    return {
+        "in_phase": in_phase,
+        "quadrature": quadrature,
+        "found": found,
+        "schedule": result,
+        "cells": cells,
+        "summary": [case.beats, len(found), result["deferrals"], len(cells), parity_failures, mask],
+        "checks": checks,
+    }
 
 
 def apply_patterns(case, in_phase, quadrature):
@@ -757,6 +916,8 @@ CASES = {
     "candidates_cancel": cancel_on_disable,
     "candidates_restart": restart_after_enable,
     "candidates_zero": zero_sums,
+    "late_booking": late_booking,
+    "silence": silence,
 }
 CASES.update(settings_cases())
 
@@ -771,7 +932,9 @@ def main():
     total = 0
     for name in names:
         case = CASES[name]()
-        if hasattr(case, "writes"):
+        if hasattr(case, "evaluate"):
+            evaluation = case.evaluate(case)
+        elif hasattr(case, "writes"):
             evaluation = evaluate_writes(case)
         else:
             evaluation = scenario.evaluate(case)

@@ -59,6 +59,12 @@ module chlorite_cse_tb;
   localparam int           HYPOTHESES = 64;
   localparam int           BINS = 8;
   localparam int           TONE_BEATS = 296;
+  localparam int           DEFERRAL_BEATS = 30000;
+  localparam int           CHANNEL_SPACING = 245;
+  localparam int           CHANNEL_FASTEST = 239;
+  localparam int           CHANNEL_SLOWEST = 259;
+  localparam int           RELEASE_TO_RESULT = 57;
+  localparam logic [31:0]  RINGS_MASK = 32'h00FF_FF3F;
 
   // ports
   logic         core_clk = 1'b0;
@@ -259,6 +265,11 @@ module chlorite_cse_tb;
   int           frame_bits_count = 0;
   logic         frame_stamping = 1'b0;
   int           noise_shared_from = STREAM_DEPTH;
+  int           beat_spacing = 0;
+  int           copy_arfcn = -1;
+  int           copy_from = 0;
+  int           copy_to = 0;
+  int           copy_length = 0;
 
   // request and response store
   logic [31:0] stage_word [0:REQUEST_WORDS-1];
@@ -289,8 +300,8 @@ module chlorite_cse_tb;
   logic [15:0] rspack_pattern = 16'hFFFF;
 
   // reset pulses
-  real  core_reset_length = 127.84;
-  real  fabric_reset_length = 121.2;
+  real  core_reset_length;
+  real  fabric_reset_length;
   int   core_reset_count = 0;
   int   fabric_reset_count = 0;
   real  core_reset_edge_time = -1.0;
@@ -481,21 +492,26 @@ module chlorite_cse_tb;
     return beat;
   endfunction
 
-  // tones at chosen lines, noise elsewhere
+  // tones at chosen lines, noise elsewhere, and optionally one ARFCN's stretch repeated from an earlier line
   function automatic logic [127:0] directed_beat(input int index);
     logic [127:0] beat;
     logic [31:0]  noise;
     logic         tone;
+    int           source;
 
     beat = 128'd0;
     for (int arfcn = 0; arfcn < 8; arfcn++) begin
-      tone = (tone_first[arfcn] >= 0 && index >= tone_first[arfcn] && index < tone_first[arfcn] + TONE_BEATS)
-             || (tone_second[arfcn] >= 0 && index >= tone_second[arfcn] && index < tone_second[arfcn] + TONE_BEATS);
+      source = index;
+      if (arfcn == copy_arfcn && index >= copy_to && index < copy_to + copy_length) begin
+        source = copy_from + index - copy_to;
+      end
+      tone = (tone_first[arfcn] >= 0 && source >= tone_first[arfcn] && source < tone_first[arfcn] + TONE_BEATS)
+             || (tone_second[arfcn] >= 0 && source >= tone_second[arfcn] && source < tone_second[arfcn] + TONE_BEATS);
       if (tone) begin
-        beat[16 * arfcn +: 8] = tone_cosine(index % 8);
-        beat[16 * arfcn + 8 +: 8] = tone_cosine((index + 6) % 8);
+        beat[16 * arfcn +: 8] = tone_cosine(source % 8);
+        beat[16 * arfcn + 8 +: 8] = tone_cosine((source + 6) % 8);
       end else begin
-        noise = mix(index, (index >= noise_shared_from) ? 0 : arfcn);
+        noise = mix(source, (source >= noise_shared_from) ? 0 : arfcn);
         beat[16 * arfcn +: 8] = {noise[7], noise[7], noise[5:0]};
         beat[16 * arfcn + 8 +: 8] = {noise[15], noise[15], noise[13:8]};
       end
@@ -558,7 +574,9 @@ module chlorite_cse_tb;
     // beat offer
     if (chan_valid && !chan_ready) begin
       chan_valid <= 1'b1;
-    end else if (stream_next < stream_limit && int'(stream_random[31:22] % 100) >= gap_percent) begin
+    end else if (stream_next < stream_limit && int'(stream_random[31:22] % 100) >= gap_percent
+                 && (beat_spacing == 0 || stream_next == 0
+                     || core_cycle >= line_cycle[stream_next - 1] + beat_spacing - 1)) begin
       chan_valid <= 1'b1;
       if (stream_generated) begin
         chan_data <= generated_beat(stream_next);
@@ -1360,6 +1378,9 @@ module chlorite_cse_tb;
 
     window_beat = entry[28:13] + 16'(WINDOW_LEAD);
     first_line = reset_line + window_beat;
+    if (case_info[5][7] && write_total > 0) begin
+      first_line = write_list[0][95:64];
+    end
     if (resolve_lanes <= 0) begin
       fail($sformatf("cell %s: RESOLVE %h after the power-on reset gives no lane count", describe_cell(record),
                      resolve_reset_value));
@@ -2077,6 +2098,323 @@ module chlorite_cse_tb;
                     "deferral cancel, ARFCN 6 enabled again after the waiting candidate: CAND_NEXT");
     stream_directed = 1'b0;
     noise_shared_from = STREAM_DEPTH;
+  endtask
+
+  // window starts of a run of candidate log entries, by ARFCN
+  int         log_window [0:7];
+  logic [7:0] log_seen = 8'd0;
+
+  task automatic read_windows(input int first, input int count);
+    logic [47:0] entry;
+    int          index;
+
+    stage_word[0] = header_word(OP_CAND_READ, count, first[15:0]);
+    transact(1, STATUS_OK, 1'b0, index);
+    for (int i = 0; i < count; i++) begin
+      entry = answer_record(index, 1 + 2 * i);
+      log_window[entry[47:45]] = int'(entry[28:13] + 16'(WINDOW_LEAD));
+      log_seen[entry[47:45]] = 1'b1;
+    end
+  endtask
+
+  // RINGS polled until every ring is free, each read with the bookings given
+  task automatic wait_rings_free(input string step, input logic [15:0] bookings);
+    logic [31:0] rings;
+    logic        reported;
+    int          polls;
+
+    rings = 32'h3F;
+    reported = 1'b0;
+    polls = 0;
+    while (rings[5:0] != 6'd0) begin
+      if (polls == 400) begin
+        fail($sformatf("%s: rings still busy (RINGS %h) after %0d polls", step, rings, polls));
+        finish_run();
+      end
+      repeat (100) @(negedge fabric_clk);
+      read_register(REG_RINGS, rings);
+      if (rings[23:8] !== bookings && !reported) begin
+        reported = 1'b1;
+        fail($sformatf("%s: RINGS %h before stream line %0d while the jobs end, expected booked %h deferred %h", step,
+                       rings, stream_next, bookings[15:8], bookings[7:0]));
+      end
+      polls = polls + 1;
+    end
+  endtask
+
+  task automatic start_directed(input string name);
+    case_name = name;
+    stream_generated = 1'b0;
+    stream_directed = 1'b1;
+    stream_next = 0;
+    stream_limit = 0;
+    reset_line = 0;
+    beat_spacing = 0;
+    copy_arfcn = -1;
+    log_seen = 8'd0;
+    watchdog_limit = $realtime + 4.0e6;
+  endtask
+
+  // windows that open while the six rings are busy
+  // ARFCNs 0 to 5 take the six rings and ARFCN 6 opens while their jobs wait. In the first two trials the stream
+  // stands after beat ws - 1 or ws - 2 of ARFCN 6's window until every job has ended, and the next beats are sent
+  // one at a time. In the third the beats come at the channelizer's rate and the first job releases its ring early
+  // in the gap before beat ws. That job's result reaches irq a fixed time after the last beat of its capture, which
+  // the first trial measures, and its ring is released 57 cycles before the result. The third trial moves ARFCN 6's
+  // tone, with the 400 lines before it, so that the gap before its window comes at that time.
+  task automatic run_opening();
+    logic [31:0] value;
+    int          first_open;
+    int          last_open;
+    int          opening;
+    int          capture_end;
+    int          job_cycles;
+    int          shift;
+    int          gaps;
+    int          spacing;
+    int          spread;
+    int          lead;
+    int          aim;
+    logic        paced;
+
+    job_cycles = 0;
+    shift = 0;
+    for (int trial = 0; trial < 3; trial++) begin
+      if (trial > 0) begin
+        @(negedge fabric_clk);
+        pulse_resets(1'b1, 1'b0);
+        repeat (10) @(negedge fabric_clk);
+      end
+      start_directed($sformatf("opening trial %0d", trial));
+      for (int a = 0; a < 8; a++) begin
+        tone_first[a] = (a < 6) ? 200 : -1;
+        tone_second[a] = -1;
+      end
+      tone_first[6] = 760;
+      if (trial == 2) begin
+        copy_arfcn = 6;
+        copy_from = tone_first[6] - 400;
+        copy_length = 400 + TONE_BEATS + 200;
+        copy_to = copy_from + shift;
+      end
+      write_register(REG_ENABLE, 32'h7F);
+      write_register(REG_IRQ_ENABLE, 32'h5);
+
+      // window starts from the log
+      stream_to(tone_first[6] + ((trial == 2) ? shift : 0) + TONE_BEATS + 64);
+      read_windows(0, 7);
+      first_open = log_window[0];
+      last_open = log_window[0];
+      for (int a = 1; a < 6; a++) begin
+        first_open = (log_window[a] < first_open) ? log_window[a] : first_open;
+        last_open = (log_window[a] > last_open) ? log_window[a] : last_open;
+      end
+      opening = log_window[6];
+      capture_end = first_open + WINDOW_BEATS - 1;
+      $display("%s: ARFCNs 0 to 5 open at %0d to %0d, ARFCN 6 at %0d", case_name, first_open, last_open, opening);
+      if (log_seen !== 8'h7F || opening <= last_open || opening > capture_end + 100) begin
+        fail($sformatf("%s: log entries 0 to 6 cover ARFCNs %b, ARFCN 6 opens at %0d after %0d", case_name, log_seen,
+                       opening, last_open));
+        finish_run();
+      end
+
+      if (trial < 2) begin
+        // the stream stands until every job has ended
+        stream_to(opening - trial);
+        expect_register(REG_RINGS, RINGS_MASK, 32'h0040_003F,
+                        $sformatf("%s: six rings busy after beat %0d, ARFCN 6 booked for beat %0d", case_name,
+                                  opening - trial - 1, opening));
+        wait_rings_free($sformatf("%s, stream standing after beat %0d", case_name, opening - trial - 1), 16'h4000);
+        if (trial == 0) begin
+          if (irq !== 1'b1) begin
+            fail($sformatf("%s: irq low after the six jobs", case_name));
+            finish_run();
+          end
+          job_cycles = irq_rise_cycle - line_cycle[capture_end];
+          lead = job_cycles - RELEASE_TO_RESULT - 100;
+          shift = capture_end + 1 + (lead + CHANNEL_SLOWEST - 1) / CHANNEL_SLOWEST - opening;
+          $display("%s: first result at irq %0d cycles after the last beat of its capture", case_name, job_cycles);
+          if (shift <= -200 || shift >= 200) begin
+            fail($sformatf("%s: ARFCN 6's tone cannot move by %0d lines", case_name, shift));
+            finish_run();
+          end
+        end
+
+        // beats up to the opening one at a time
+        for (int beat = opening - trial; beat <= opening; beat++) begin
+          stream_to(beat + 1);
+          expect_register(REG_RINGS, RINGS_MASK, (beat < opening) ? 32'h0040_0000 : 32'h0000_0001,
+                          $sformatf("%s: every ring free, stream standing after beat %0d, ARFCN 6 opens at %0d",
+                                    case_name, beat, opening));
+        end
+      end else begin
+        // beats at the channelizer's rate from the end of the first capture
+        gaps = opening - 1 - capture_end;
+        lead = job_cycles - RELEASE_TO_RESULT - 100;
+        spacing = (gaps > 0) ? lead / gaps : 0;
+        if (spacing < CHANNEL_FASTEST) begin
+          spacing = CHANNEL_FASTEST;
+        end else if (spacing > CHANNEL_SLOWEST) begin
+          spacing = CHANNEL_SLOWEST;
+        end
+        spread = (gaps > 0 && lead - spacing * gaps > 0 && lead - spacing * gaps < gaps) ? lead - spacing * gaps : 0;
+        aim = job_cycles - RELEASE_TO_RESULT - spacing * gaps - spread;
+        $display("%s: %0d gaps of %0d cycles to beat %0d, the first job's ring released %0d cycles after it",
+                 case_name, gaps, spacing, opening - 1, aim);
+        if (gaps <= 0 || aim < 40 || aim > 200) begin
+          fail($sformatf("%s: %0d gaps of %0d cycles cannot bring the first job's end %0d to %0d cycles after beat %0d",
+                         case_name, gaps, spacing, job_cycles, aim, opening - 1));
+          finish_run();
+        end
+        stream_limit = capture_end + 1;
+        while (stream_next <= capture_end) begin
+          @(posedge core_clk);
+        end
+        stream_limit = opening + 4;
+        for (int i = 0; stream_next < stream_limit; i++) begin
+          beat_spacing = (i < gaps) ? spacing + ((i < spread) ? 1 : 0) : CHANNEL_SPACING;
+          while (stream_next == capture_end + 1 + i) begin
+            @(posedge core_clk);
+          end
+        end
+        beat_spacing = 0;
+        repeat (WRITE_QUIET) @(negedge fabric_clk);
+
+        paced = 1'b1;
+        for (int line = capture_end + 1; line < opening + 4; line++) begin
+          if (line_cycle[line] - line_cycle[line - 1] < CHANNEL_FASTEST
+              || line_cycle[line] - line_cycle[line - 1] > CHANNEL_SLOWEST) begin
+            paced = 1'b0;
+          end
+        end
+        $display("%s: beat %0d taken at cycle %0d, beat %0d at %0d, the first result at irq in cycle %0d", case_name,
+                 opening - 1, line_cycle[opening - 1], opening, line_cycle[opening], irq_rise_cycle);
+        if (!paced || irq !== 1'b1 || irq_rise_cycle - RELEASE_TO_RESULT - 2 <= line_cycle[opening - 1] + 10) begin
+          fail($sformatf("%s: the first ring is not released inside the gap before beat %0d (irq %b at %0d)",
+                         case_name, opening, irq, irq_rise_cycle));
+        end
+        expect_register(REG_RINGS, RINGS_MASK, 32'h0000_003F,
+                        $sformatf("%s: ARFCN 6 opened at %0d with the ring released in the gap before it", case_name,
+                                  opening));
+      end
+      expect_register(REG_FCCH_COUNT, 32'hFFFF_FFFF, 32'h0000_0007, $sformatf("%s: seven candidates, no deferral",
+                                                                              case_name));
+
+      // ARFCN 6's capture ends and is resolved
+      stream_to(opening + WINDOW_BEATS + 16);
+      wait_rings_free($sformatf("%s, after ARFCN 6's capture", case_name), 16'h0000);
+      read_register(REG_CELL_COUNT, value);
+      if (value[15:0] + value[31:16] != 7) begin
+        fail($sformatf("%s: CELL_COUNT %h, expected seven results", case_name, value));
+      end
+    end
+    stream_directed = 1'b0;
+  endtask
+
+  // deferral deadlines
+  // ARFCNs 0 to 5 take the six rings, and ARFCNs 6 and 7 are deferred behind them. The stream stands after each
+  // beat from deadline - 2 to deadline + 1 of ARFCN 6, which has no further candidate. ARFCN 7's first tone is
+  // repeated with the 400 lines before it, so that its next candidate comes at beat deadline - 1 in the first trial
+  // and at its deadline in the second. The stream stands until that candidate is booked, and the new booking must
+  // keep the deferral and take a ring at its own window.
+  task automatic run_deadline();
+    logic [31:0] rings;
+    int          presented;
+    int          cancel_deadline;
+    int          renew_deadline;
+    int          target;
+    int          steps;
+
+    for (int trial = 0; trial < 2; trial++) begin
+      if (trial > 0) begin
+        @(negedge fabric_clk);
+        pulse_resets(1'b1, 1'b0);
+        repeat (10) @(negedge fabric_clk);
+      end
+      start_directed($sformatf("deadline trial %0d", trial));
+      for (int a = 0; a < 8; a++) begin
+        tone_first[a] = 200;
+        tone_second[a] = -1;
+      end
+      tone_first[6] = 240;
+      tone_first[7] = 600;
+      write_register(REG_ENABLE, 32'hFF);
+
+      // the beat of ARFCN 7's candidate, one beat at a time from the end of its tone
+      stream_to(tone_first[7] + TONE_BEATS);
+      rings = 32'd0;
+      steps = 0;
+      while (!rings[23] && steps < 200) begin
+        stream_to(stream_next + 1);
+        repeat (64) @(negedge fabric_clk);
+        read_register(REG_RINGS, rings);
+        steps = steps + 1;
+      end
+      presented = stream_next - 1;
+
+      for (int first = 0; first < 8; first = first + 4) begin
+        read_windows(first, 4);
+      end
+      cancel_deadline = log_window[6] + DEFERRAL_BEATS;
+      renew_deadline = log_window[7] + DEFERRAL_BEATS;
+      target = renew_deadline - 1 + trial;
+      $display("%s: windows %0d to %0d, ARFCN 6 %0d, ARFCN 7 %0d with its candidate at beat %0d, the next one at %0d",
+               case_name, log_window[0], log_window[5], log_window[6], log_window[7], presented, target);
+      if (!rings[23] || log_seen !== 8'hFF || log_window[6] <= log_window[0]
+          || log_window[7] <= log_window[6] + 40) begin
+        fail($sformatf("%s: log entries 0 to 7 cover ARFCNs %b, ARFCN 7 booked %b", case_name, log_seen, rings[23]));
+        finish_run();
+      end
+      copy_arfcn = 7;
+      copy_from = tone_first[7] - 400;
+      copy_length = presented + 16 - copy_from;
+      copy_to = copy_from + target - presented;
+
+      stream_to(log_window[7] + 16);
+      expect_register(REG_RINGS, RINGS_MASK, 32'h00C0_C03F, $sformatf("%s: ARFCNs 6 and 7 deferred", case_name));
+      expect_register(REG_FCCH_COUNT, 32'hFFFF_FFFF, 32'h0002_0008,
+                      $sformatf("%s: eight candidates, two deferrals", case_name));
+
+      // the stream stands after each beat around ARFCN 6's deadline
+      for (int beat = cancel_deadline - 2; beat <= cancel_deadline + 1; beat++) begin
+        stream_to(beat + 1);
+        expect_register(REG_RINGS, RINGS_MASK, (beat <= cancel_deadline) ? 32'h00C0_C000 : 32'h0080_8000,
+                        $sformatf("%s: stream standing after beat %0d, ARFCN 6's deadline %0d", case_name, beat,
+                                  cancel_deadline));
+      end
+
+      // ARFCN 7's next candidate at the target beat, booked while the stream stands
+      for (int beat = target - 1; beat <= target; beat++) begin
+        stream_to(beat + 1);
+        repeat (64) @(negedge fabric_clk);
+        expect_register(REG_FCCH_COUNT, 32'hFFFF_FFFF, (beat < target) ? 32'h0002_0008 : 32'h0002_0009,
+                        $sformatf("%s: stream standing after beat %0d, ARFCN 7's next candidate planned at %0d",
+                                  case_name, beat, target));
+      end
+      expect_register(REG_RINGS, RINGS_MASK, 32'h0080_8000,
+                      $sformatf("%s: ARFCN 7's next candidate at beat %0d, its deadline %0d", case_name, target,
+                                renew_deadline));
+
+      // the new booking outlives the old deadline and opens at its own window
+      stream_to(renew_deadline + 2);
+      log_window[7] = 0;
+      read_windows(8, 1);
+      $display("%s: ARFCN 7's new window at %0d", case_name, log_window[7]);
+      if (log_window[7] <= renew_deadline + 2) begin
+        fail($sformatf("%s: log entry 8 gives ARFCN 7 no window after beat %0d", case_name, renew_deadline + 2));
+        finish_run();
+      end
+      for (int beat = log_window[7] - 1; beat <= log_window[7]; beat++) begin
+        stream_to(beat + 1);
+        expect_register(REG_RINGS, RINGS_MASK, (beat < log_window[7]) ? 32'h0080_8000 : 32'h0000_0001,
+                        $sformatf("%s: stream standing after beat %0d, ARFCN 7's new window at %0d", case_name, beat,
+                                  log_window[7]));
+      end
+      expect_register(REG_FCCH_COUNT, 32'hFFFF_FFFF, 32'h0002_0009,
+                      $sformatf("%s: nine candidates, two deferrals", case_name));
+    end
+    stream_directed = 1'b0;
+    copy_arfcn = -1;
   endtask
 
   // scenarios in turn, each from a core reset
@@ -3189,7 +3527,7 @@ module chlorite_cse_tb;
 
     // minimum reset lengths
     #0.5;
-    core_reset_length = (17.0 * core_period > 8.0 * fabric_period) ? 17.0 * core_period : 8.0 * fabric_period;
+    core_reset_length = $ceil(8.0 * fabric_period / core_period) * core_period;
     fabric_reset_length = 8.0 * fabric_period;
     $display("test %s seed %0d: core %0.3f ns, fabric %0.3f ns, phase %0.3f ns, resets %0.2f and %0.2f ns", test_name,
              seed, core_period, fabric_period, fabric_phase, core_reset_length, fabric_reset_length);
@@ -3238,7 +3576,8 @@ module chlorite_cse_tb;
 
     // every scenario test goes through one call of the case runner, because each call inlines the whole
     // runner into the compiled bench
-    if (test_name == "workload" || test_name == "hypotheses" || test_name == "offset" || test_name == "aligned") begin
+    if (test_name == "workload" || test_name == "hypotheses" || test_name == "offset" || test_name == "aligned"
+        || test_name == "late_booking" || test_name == "silence") begin
       case_list.push_back(test_name);
     end else if (test_name == "settings") begin
       case_list = '{"settings_shift0_low", "settings_shift0_high", "settings_shift3_low", "settings_shift3_high"};
@@ -3248,6 +3587,10 @@ module chlorite_cse_tb;
       run_deferred_reset();
     end else if (test_name == "resolve_reset") begin
       run_resolve_reset();
+    end else if (test_name == "opening") begin
+      run_opening();
+    end else if (test_name == "deadline") begin
+      run_deadline();
     end else if (test_name == "reset_core") begin
       run_reset_sweep(RESET_CORE);
     end else if (test_name == "reset_fabric") begin

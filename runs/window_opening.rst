@@ -1,0 +1,84 @@
+Window opening, deferral deadlines and silence (run 24)
+=======================================================
+
+Four faults of the RTL of release 1.2 were found by directed tests at the ports, each with legal input. The
+testbench gained a run for each (``opening``, ``late_booking``, ``deadline`` and ``silence``), which fails on the
+RTL of commit 2d6588c and passes on the mended RTL, and run 24 lays out the mended RTL.
+
+Faults and causes
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Fault
+     - Cause
+     - Fix
+   * - The ring rule was applied one beat before the opening beat. With the stream standing after beat ws - 1
+       and every ring released, ARFCN 6 stayed deferred (RINGS 0x404000 where 0x000001 is due at beat ws), and
+       at the channelizer's rate a ring released in the last beat interval before an opening was unused.
+     - The scheduler stored the window start two beats early (``WINDOW_LEAD`` 2318) and loaded its compares from
+       the previous beat, so the scan of the slot of beat ws - 1 opened the window with that slot's ring state
+       and started the writer for the next beat.
+     - The field holds the window start less one, so the scan of the slot of beat ws opens the window. The
+       opening ARFCN's sample of that beat goes to the writer with its start (from the stream for ARFCN 0, from
+       the detector's sample history for the others), and it is sample 0 of word 0.
+   * - A booking made at or after beat ws - 1 started its capture one beat late (cell 0x5E053D7600BB, h 23, where
+       0x5E053D7600C3, h 24, is due).
+     - The same look-ahead. A new booking also had its compare cleared, so one written in the last idle cycle
+       before a beat waited a further beat.
+     - As above, and a new booking outside a scan is compared with its new field in the write cycle.
+   * - A deferral was cancelled with beat deadline - 1 (RINGS 0x808000 where 0xC0C000 holds until deadline + 1),
+       and a candidate at beat deadline - 1 or deadline made a fresh booking (0x800000) instead of keeping the
+       deferral (0x808000).
+     - 30,000 was added to the early field, and a difference of 0 counted as passed.
+     - The deferred field is the field plus 30,001, the deadline itself, compared on the previous beat.
+   * - After an FCCH, exact zeros held the timing machine in HIGH, so the candidate came at the end of the silence
+       and its window missed the SCH.
+     - With zero input the leak leaves 0 to 15 in both timing sums, and 9 x 15 < 16 x 15. More generally both
+       sums decay by the same factor through a silence, so their compare holds.
+     - The timing condition also needs the beat's own power to be nonzero. The flag is taken from the power
+       product in step 3 and read in step 13.
+
+The first form of the last fix, a floor of 16 on ``pwr_fast``, ended the interval only about 136 beats after an
+amplitude-60 tone: the ``silence`` run saw its candidates 143 beats after the bursts, windows 64 to 66 beats late
+and three parity failures. The detector study gives the same output with either form (``detector_study.rst``).
+
+Testbench runs
+--------------
+
+The new runs were built once on the RTL of commit 2d6588c and once on the mended RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL of 2d6588c
+     - Mended RTL
+   * - ``opening``
+     - BENCH FAIL, 11 failures (register 0006 reads 0040403f, expected 0040003f)
+     - BENCH PASS
+   * - ``late_booking``
+     - BENCH FAIL, 3 failures (the cell shows h 23, the window from line 4853 peaks at h 24)
+     - BENCH PASS
+   * - ``deadline``
+     - BENCH FAIL, 8 failures (after beat 32707 RINGS reads 00808000, expected 00c0c000)
+     - BENCH PASS
+   * - ``silence``
+     - BENCH FAIL, 4 failures (no booking after the bursts; the watchdog ends the run)
+     - BENCH PASS
+
+The crafted stream of the ``candidates_zero`` case had a sample of zero where its tone turns back. A beat of zero
+power now ends a run of tone beats, so the case gave no candidate on that ARFCN. That sample is now (0, 90), with
+which the tone sums over the interval are zero under either form of the timing condition, and the case still
+presents a candidate whose tone sums are both zero.
+
+Starting utilization
+--------------------
+
+The outline is fixed, and the floorplan stops when the netlist's starting utilization is more than a point from
+53%. A copy of the slot's beat in the scheduler (112 flops) gave 54.12%, and a zero-power flag taken from the
+sample history in step 7 gave 54.02%. The opening sample now comes from the detectors' history registers, the flag
+from the power product, and the writer's start no longer masks reads (a ring is released only after its last
+read), which gave 53.83%, against 53.69% for the RTL of run 23.
