@@ -10,8 +10,7 @@ include flow/views.mk
 CONFIG = signoff/chlorite_cse.toml
 SIGNOFF_OUT = build/signoff
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-TESTS = workload hypotheses settings offset aligned candidates deferred_reset resolve_reset reset_core reset_fabric reset_both port \
-  opening late_booking deadline silence
+TESTS = workload hypotheses settings offset aligned candidates deferred_reset resolve_reset reset_core reset_fabric reset_both port
 
 .PHONY: cases study sim bench early ci picture check-lanes own-checks clock-power stage-cells skew-trace unit-paths picture-units
 

@@ -69,11 +69,7 @@
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=port",
-      "+test=candidates",
-      "+test=opening",
-      "+test=late_booking",
-      "+test=deadline",
-      "+test=silence"
+      "+test=candidates"
     ]
   },
   "spec": "doc/spec.rst",

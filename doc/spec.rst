@@ -1080,7 +1080,8 @@ specification and against the cases of the reference model (``tests/cases``). A 
 watches the packet port in every run. Each run prints ``BENCH PASS`` at its end when no check failed, and
 ``BENCH FAIL`` with the failing check, or a watchdog message, otherwise. The checker reports a violation with
 ``$error``. The runs are the entries of the bench in the design description, one ``+test`` name each, and
-together they must take less than 40 s in Verilator.
+together they must take less than 40 s in Verilator. The parts opening, late_booking, deadline and silence can
+also be run alone under their own ``+test`` names.
 
 .. list-table::
    :header-rows: 1
@@ -1096,11 +1097,17 @@ together they must take less than 40 s in Verilator.
    * - settings
      - Four cases at the corners of the allowed DETECT ranges at shifts 0 and 3, with 10% gaps in the stream
    * - offset
-     - A core reset in scan mode, then a 3 kHz coarse error with the peak far from the start of its pass
+     - A core reset in scan mode, then a 3 kHz coarse error with the peak far from the start of its pass. Two
+       deadline trials follow in the testbench's own stream with ARFCNs 6 and 7 deferred behind ARFCNs 0 to 5.
+       The stream stands after each beat from ARFCN 6's deadline - 2 to its deadline + 1, and ARFCN 7's next
+       candidate comes at its own deadline - 1 or deadline.
    * - aligned
      - Eight aligned ARFCNs with deferrals, and a deferral that ends at its deadline
    * - deferred_reset
-     - A core reset with a deferred booking, then six fresh cells
+     - A core reset with a deferred booking, then six fresh cells. Three opening trials follow in the testbench's
+       own stream, in which ARFCNs 0 to 5 take the six rings and ARFCN 6's window opens at beat ws while their
+       jobs wait. The stream stands after beat ws - 1 or ws - 2 until every ring is free, or it comes at the
+       channelizer's rate (239 to 259 cycles a beat) with the first ring released in the gap before beat ws.
    * - resolve_reset
      - Core resets spread over a resolution, each giving the cells and RESOLVE of a reset with no job running
    * - reset_core
@@ -1115,22 +1122,10 @@ together they must take less than 40 s in Verilator.
      - Register map, status codes, back-to-back packets, eight ``pkt_rspack`` patterns, cell reads held back,
        fabric resets that cut a CELL_READ, and three fabric resets right after a CELL_READ's last acknowledge
    * - candidates
-     - Cases candidates_close, candidates_cancel, candidates_restart and candidates_zero, then the two deferral
-       cancel phases below
-   * - opening
-     - Three trials in the testbench's own stream, in which ARFCNs 0 to 5 take the six rings and ARFCN 6's window
-       opens at beat ws while their jobs wait. The stream stands after beat ws - 1 or ws - 2 until every ring is
-       free, or it comes at the channelizer's rate (239 to 259 cycles a beat) with the first ring released in the
-       gap before beat ws.
-   * - late_booking
-     - Case late_booking, a tone of 16 FCCH bursts whose candidate comes 63 beats after its window start, with
-       the stream standing until the booking shows in RINGS
-   * - deadline
-     - Two trials in the testbench's own stream with ARFCNs 6 and 7 deferred behind ARFCNs 0 to 5. The stream
-       stands after each beat from ARFCN 6's deadline - 2 to its deadline + 1, and ARFCN 7's next candidate comes
-       at its own deadline - 1 or deadline.
-   * - silence
-     - Case silence, a clean FCCH on ARFCNs 0 to 2 followed by 600, 885 and 2,100 beats of I = Q = 0
+     - Cases candidates_close, candidates_cancel, candidates_restart and candidates_zero, then case late_booking,
+       a tone of 16 FCCH bursts whose candidate comes 63 beats after its window start, with the stream standing
+       until the booking shows in RINGS, and case silence, a clean FCCH on ARFCNs 0 to 2 followed by 600, 885 and
+       2,100 beats of I = Q = 0. The two deferral cancel phases below come last.
 
 In the first deferral cancel phase the testbench makes its own stream, a tone of 296 beats on chosen ARFCNs and noise
 elsewhere. ARFCNs 0 to 5 open their windows together and take the six rings, and ARFCN 6 opens about 40 beats later
@@ -1181,17 +1176,17 @@ Requirements and checks
        stream beats taken during the reset, the cells of a cut CELL_READ still queued, and the cells of a
        CELL_READ whose last word was acknowledged before the reset removed, with no further response
    * - A window opens at its window start, and one whose start has passed opens at the current beat
-     - opening, late_booking
+     - deferred_reset, candidates
      - RINGS with ARFCN 6 booked and no ring busy while the stream stands before beat ws, ring 0 taken with no
        deferral after it, a ring released in the last gap before beat ws taken at ws, FCCH_COUNT without a
-       deferral, and in late_booking a peak h that makes the beat after the candidate sample 0
+       deferral, and in case late_booking a peak h that makes the beat after the candidate sample 0
    * - A deferral is cancelled once its deadline has passed, and a candidate before then keeps it
-     - deadline
+     - offset
      - RINGS with ARFCNs 6 and 7 deferred up to beat deadline and ARFCN 6 cancelled after beat deadline + 1,
        ARFCN 7's new booking deferred and counted without a further deferral, and its window taking ring 0 at
        its own window start
    * - Exact zeros after an FCCH end its timing interval 8 beats after the tone
-     - silence
+     - candidates
      - RINGS with each ARFCN booked 16 beats after its burst ends, the candidate log with each fall beat at the
        first zero, and every SCH decoded
    * - A disable cancels the ARFCN's booking, deferral and pending candidate

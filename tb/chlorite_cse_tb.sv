@@ -3582,15 +3582,18 @@ module chlorite_cse_tb;
     end else if (test_name == "settings") begin
       case_list = '{"settings_shift0_low", "settings_shift0_high", "settings_shift3_low", "settings_shift3_high"};
     end else if (test_name == "candidates") begin
-      case_list = '{"candidates_close", "candidates_cancel", "candidates_restart", "candidates_zero"};
-    end else if (test_name == "deferred_reset") begin
-      run_deferred_reset();
+      case_list = '{"candidates_close", "candidates_cancel", "candidates_restart", "candidates_zero", "late_booking",
+                    "silence"};
+    end else if (test_name == "deferred_reset" || test_name == "opening") begin
+      if (test_name == "deferred_reset") begin
+        run_deferred_reset();
+        @(negedge fabric_clk);
+        pulse_resets(1'b1, 1'b0);
+        repeat (10) @(negedge fabric_clk);
+      end
+      run_opening();
     end else if (test_name == "resolve_reset") begin
       run_resolve_reset();
-    end else if (test_name == "opening") begin
-      run_opening();
-    end else if (test_name == "deadline") begin
-      run_deadline();
     end else if (test_name == "reset_core") begin
       run_reset_sweep(RESET_CORE);
     end else if (test_name == "reset_fabric") begin
@@ -3604,7 +3607,7 @@ module chlorite_cse_tb;
       watchdog_limit = 3.0e6;
       port_registers();
       port_cells();
-    end else begin
+    end else if (test_name != "deadline") begin
       fail($sformatf("unknown test '%s'", test_name));
     end
     // the scan mode reset bypasses the synchronizers; the case after it runs in functional mode, because the
@@ -3627,6 +3630,14 @@ module chlorite_cse_tb;
       repeat (10) @(negedge fabric_clk);
       run_deferral_cancel();
       run_deferral_cancel_waiting();
+    end
+    if (test_name == "offset" || test_name == "deadline") begin
+      if (test_name == "offset") begin
+        @(negedge fabric_clk);
+        pulse_resets(1'b1, 1'b0);
+        repeat (10) @(negedge fabric_clk);
+      end
+      run_deadline();
     end
 
     wait_idle();
