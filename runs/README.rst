@@ -255,14 +255,27 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - 72,542
      - not read
      - the same record; power 93.85 mW; strict antenna deck the same net as run 22
+   * - 24
+     - 8da8aa5 (RTL), c09eff4 (flow), 10 threads
+     - first ECO round on the routed wires; stopped in the second round, not signed off
+     - -0.124
+     - -3.4
+     - +0.010 (fast)
+     - 0
+     - 0 (router)
+     - not read
+     - 1,516,484 with macros, starting utilization 53.83%
+     - `Window opening, deferral deadlines and silence <window_opening.rst>`_; the candidate RAM's read misses
+       setup, its clock 0.430 ns after its earliest capture register
 
 The model's detector study is recorded in `Detector timing study <detector_study.rst>`_, since it changed the RTL.
-The layout picture ``layout.png`` shows run 20's final layout, and ``placement_units.png`` its standard cells by
+The layout picture ``layout.png`` shows run 23's final layout, and ``placement_units.png`` its standard cells by
 unit. From run 15 the core clock is 6.667 ns, and the synthesized area is given with the macros, as the floorplan
 step prints it. The setup, TNS and hold figures of runs 5, 8, 9, 12, 14 and 20 are sign-off's, on its extracted
 parasitics; run 6's are the flow's at global routing, after its repair, run 7's the flow's on the extracted wires
 after its first ECO round, run 10's the flow's on the extracted wires before its second ECO round's repair, run 11's
 the flow's estimate at global routing, run 13's the flow's on the extracted wires after its last stage, those
-of runs 15 to 19 the flow's after the clock tree on placement estimates (``make unit-paths``), and run 21's the
-flow's on the extracted wires after its antenna stage. Power and area
+of runs 15 to 19 the flow's after the clock tree on placement estimates (``make unit-paths``), run 21's the
+flow's on the extracted wires after its antenna stage, and run 24's the flow's on the extracted wires after its
+first ECO round. Power and area
 by run are in the record of runs 10 to 12.

@@ -2,8 +2,9 @@ Window opening, deferral deadlines and silence (run 24)
 =======================================================
 
 Four faults of the RTL of release 1.2 were found by directed tests at the ports, each with legal input. The
-testbench gained a run for each (``opening``, ``late_booking``, ``deadline`` and ``silence``), which fails on the
-RTL of commit 2d6588c and passes on the mended RTL, and run 24 lays out the mended RTL.
+testbench gained a test for each (``opening``, ``late_booking``, ``deadline`` and ``silence``, run within the
+``deferred_reset``, ``candidates`` and ``offset`` runs, since sign-off allows 12 runs), which fails on the RTL of
+commit 2d6588c and passes on the mended RTL, and run 24 lays out the mended RTL.
 
 Faults and causes
 -----------------
@@ -48,12 +49,12 @@ and three parity failures. The detector study gives the same output with either 
 Testbench runs
 --------------
 
-The new runs were built once on the RTL of commit 2d6588c and once on the mended RTL:
+The new tests were built once on the RTL of commit 2d6588c and once on the mended RTL, each run alone:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Test
      - RTL of 2d6588c
      - Mended RTL
    * - ``opening``
@@ -82,3 +83,58 @@ The outline is fixed, and the floorplan stops when the netlist's starting utiliz
 sample history in step 7 gave 54.02%. The opening sample now comes from the detectors' history registers, the flag
 from the power product, and the writer's start no longer masks reads (a ring is released only after its last
 read), which gave 53.83%, against 53.69% for the RTL of run 23.
+
+Run 24
+------
+
+Run 24 builds the mended RTL (commit 8da8aa5) with the flow of commit c09eff4 on 10 threads, from an empty build
+folder: starting utilization 53.83%, setup after the tree +0.095 ns, global routing without overflow, and detailed
+routing clean after three rounds of antenna repair. On the extracted wires the candidate RAM's read missed setup,
+and the ECO's repairs could not move it, since that path has no logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, flow's extraction
+     - Setup (ns)
+     - Hold (ns)
+   * - before the ECO
+     - -0.136
+     - -0.152
+   * - after the first ECO round
+     - -0.124
+     - +0.046 (+0.010 fast)
+
+::
+
+   u_cand_ram/macro_48.u_macro/A_CLK                    2.910 (four delay buffers, the last shared with u_ring2)
+   u_sched/cand_rd_data[7]$_DFF_P_/CLK                  2.244
+   u_cand_ram/macro_48.u_macro/A_DOUT[7]   5.624        8.533
+   slack (VIOLATED)                                    -0.136
+
+The stage after the tree had balanced the SRAM clock with the mean of its capture registers on the placement
+estimate (2.821 against 2.906 ns). On the routed wires the SRAM clock came 0.430 ns after the earliest of them. A
+step in the ECO was written to shorten each SRAM's clock chain on the extracted wires while the clock stays later
+than the earliest capture register by more than half a buffer's delay (0.26 ns a buffer here). It chose one buffer
+on the candidate RAM's chain (lead +0.430 to +0.203 ns) and one on ``u_ring0``'s, and left the others, whose leads
+were +0.026 ns or less. Run 24 was stopped in its second ECO round, where the read still missed by 0.124 ns.
+
+Four forms of that step were run on run 24's routed database, and each failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Outcome
+   * - the last buffer removed inside incremental global routing
+     - GRT-0703 (no segment at the pin position) when the buffer that drives the candidate RAM and ``u_ring2`` went,
+       after the same removal on ``u_ring0``'s chain had passed in an earlier trial
+   * - the same, with the nets' wires and global routes cleared first
+     - the same error
+   * - the last buffer removed before incremental routing starts
+     - no error, but the merged net kept no global route and was detailed-routed across the Metal5 straps (16
+       shorts with VDD and VSS)
+   * - the buffer upstream of the last one removed inside incremental routing, so that no SRAM pin changes its net
+     - the same GRT-0703
+
+None of them is in the flow. The candidate RAM's read stays open for the next layout of the mended RTL.
