@@ -137,4 +137,8 @@ Four forms of that step were run on run 24's routed database, and each failed:
    * - the buffer upstream of the last one removed inside incremental routing, so that no SRAM pin changes its net
      - the same GRT-0703
 
-None of them is in the flow. The candidate RAM's read stays open for the next layout of the mended RTL.
+None of them is in the flow. Inside incremental routing the global router merges the routes of a removed buffer's
+two nets at the buffer's pin positions (as its public change history describes the feature), and the error most
+likely comes from that merge, though it was not traced in the tool. A removal by hand (the loads
+moved to the upstream net, then the buffer deleted) or a balance before routing that allows for the estimate's
+error are the forms left to try. The candidate RAM's read stays open for the next layout of the mended RTL.
