@@ -23,6 +23,10 @@ report_corners "before repair"
 source [file join [file dirname [info script]] eco_route.tcl]
 set pins_before [net_pins]
 
+# SRAM clocks against their capture registers on the routed wires (flow/sram_clock_eco.tcl)
+source [file join [file dirname [info script]] sram_clock_eco.tcl]
+set sram_clock_buffers [sram_clock_buffers]
+
 # repair on the extracted parasitics; new and changed nets are estimated from placement
 remove_fillers
 global_route -start_incremental
@@ -30,6 +34,7 @@ global_route -start_incremental
 # clock nets over the fanout limit get a level of buffers (flow/clock_fanout.tcl), before the repairs time it
 source [file join [file dirname [info script]] clock_fanout.tcl]
 split_clock_fanout 8 sg13g2_buf_4 200
+remove_sram_clock_buffers $sram_clock_buffers
 
 # Antenna diodes count as loads in the design repair but not at sign-off, so a net that its diodes take over the
 # fanout limit of 8 was split by weak buffers on its critical path (0.44 ns lost in run 8's first round). Such nets
