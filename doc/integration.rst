@@ -476,8 +476,8 @@ Open items
 
 - Release 1.2 is not released. Run 23 passed sign-off with ``--record`` (SIGNOFF PASS), but its RTL precedes the
   mends of four faults of the scheduler and the tone detectors (the windows' opening beat, deferral deadlines and a
-  silence after an FCCH), which change no port, pin or register of the block. The layout of the mended RTL misses
-  setup on the candidate RAM's read and is not signed off, so the views are still run 23's. The stricter antenna deck finds one net inside the block at a cumulative
+  silence after an FCCH), which change no port, pin or register of the block. The mended RTL has no signed-off
+  layout yet, so the views are still run 23's. The stricter antenna deck finds one net inside the block at a cumulative
   ratio of 200.13 against 200: the input of the clock gate enable buffer ``gate_enable_buffer_11_0_1`` at x = 361
   um, y = 198 um, which has no diode of its own. The kit's deck passes it.
 - The Liberty views carry only the paths through the pins, so they show no path inside the block.

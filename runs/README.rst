@@ -267,6 +267,17 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - 1,516,484 with macros, starting utilization 53.83%
      - `Window opening, deferral deadlines and silence <window_opening.rst>`_; the candidate RAM's read misses
        setup, its clock 0.430 ns after its earliest capture register
+   * - 25
+     - 8da8aa5 (RTL), b7be80b (flow), 6 threads
+     - run 24's routed database through the first ECO round; later stages not run yet
+     - +0.089
+     - not read
+     - +0.024 (fast)
+     - 0
+     - 0 (router)
+     - not read
+     - the same as run 24
+     - the same record; two SRAM clock delay buffers bypassed
 
 The model's detector study is recorded in `Detector timing study <detector_study.rst>`_, since it changed the RTL.
 The layout picture ``layout.png`` shows run 23's final layout, and ``placement_units.png`` its standard cells by
@@ -276,6 +287,6 @@ parasitics; run 6's are the flow's at global routing, after its repair, run 7's 
 after its first ECO round, run 10's the flow's on the extracted wires before its second ECO round's repair, run 11's
 the flow's estimate at global routing, run 13's the flow's on the extracted wires after its last stage, those
 of runs 15 to 19 the flow's after the clock tree on placement estimates (``make unit-paths``), run 21's the
-flow's on the extracted wires after its antenna stage, and run 24's the flow's on the extracted wires after its
-first ECO round. Power and area
+flow's on the extracted wires after its antenna stage, and those of runs 24 and 25 the flow's on the extracted wires after
+their first ECO round. Power and area
 by run are in the record of runs 10 to 12.

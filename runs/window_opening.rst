@@ -137,8 +137,43 @@ Four forms of that step were run on run 24's routed database, and each failed:
    * - the buffer upstream of the last one removed inside incremental routing, so that no SRAM pin changes its net
      - the same GRT-0703
 
-None of them is in the flow. Inside incremental routing the global router merges the routes of a removed buffer's
-two nets at the buffer's pin positions (as its public change history describes the feature), and the error most
-likely comes from that merge, though it was not traced in the tool. A removal by hand (the loads
-moved to the upstream net, then the buffer deleted) or a balance before routing that allows for the estimate's
-error are the forms left to try. The candidate RAM's read stays open for the next layout of the mended RTL.
+Inside incremental routing the global router merges the routes of a removed buffer's two nets at the buffer's pin
+positions (as its public change history describes the feature), and the error most likely comes from that merge,
+though it was not traced in the tool.
+
+Run 25
+------
+
+The fifth form is in the ECO (``flow/sram_clock_eco.tcl``): the buffer that drives the SRAM pins stays, and those
+upstream of it are bypassed by hand, their loads moved to the upstream net before the buffer and its net are
+deleted, inside incremental routing. Run 25 took run 24's routed database through the ECO with it, on 6 threads:
+
+::
+
+   sram_clock_eco: u_cand_ram/macro_48.u_macro/A_CLK +0.430 ns from its earliest capture register, +0.203 ns after
+   sram_clock_eco: u_ring2/macro_32.u_macro/A_CLK +0.318 ns from its earliest capture register, +0.092 ns after
+   sram_clock_eco: u_ring0/macro_32.u_macro/A_CLK +0.116 ns from its earliest capture register, -0.034 ns after
+   sram_clock_eco: 2 SRAM clock delay buffers removed
+   eco: 240 nets rerouted
+
+The router then had no error, detailed routing ended with no violation, and the extraction before the second round
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's extraction, after the first ECO round
+     - Run 24
+     - Run 25
+   * - Setup, slow corner
+     - -0.124 ns
+     - +0.089 ns
+   * - Hold, slow corner
+     - +0.046 ns
+     - +0.108 ns
+   * - Hold, fast corner
+     - +0.010 ns
+     - +0.024 ns
+
+The second round found no further buffer to remove. Run 25 was still in its second round when this record was
+written, so its antenna and final stages, its views and a sign-off run on it are still to come.
