@@ -278,15 +278,26 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - not read
      - the same as run 24
      - the same record; two SRAM clock delay buffers bypassed
+   * - 26
+     - 8da8aa5 (RTL), b7be80b (flow), 10 threads
+     - run 24's routed database through the ECO, antenna and final stages, ``make signoff`` with ``--record``
+       (SIGNOFF PASS)
+     - +0.091
+     - 0
+     - +0.023 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 73,039
+     - the same as run 24
+     - the same record; power 93.50 mW; the strict antenna deck finds no marker
 
 The model's detector study is recorded in `Detector timing study <detector_study.rst>`_, since it changed the RTL.
-The layout picture ``layout.png`` shows run 23's final layout, and ``placement_units.png`` its standard cells by
+The layout picture ``layout.png`` shows run 26's final layout, and ``placement_units.png`` its standard cells by
 unit. From run 15 the core clock is 6.667 ns, and the synthesized area is given with the macros, as the floorplan
-step prints it. The setup, TNS and hold figures of runs 5, 8, 9, 12, 14 and 20 are sign-off's, on its extracted
-parasitics; run 6's are the flow's at global routing, after its repair, run 7's the flow's on the extracted wires
-after its first ECO round, run 10's the flow's on the extracted wires before its second ECO round's repair, run 11's
-the flow's estimate at global routing, run 13's the flow's on the extracted wires after its last stage, those
-of runs 15 to 19 the flow's after the clock tree on placement estimates (``make unit-paths``), run 21's the
-flow's on the extracted wires after its antenna stage, and those of runs 24 and 25 the flow's on the extracted wires after
-their first ECO round. Power and area
-by run are in the record of runs 10 to 12.
+step prints it. The setup, TNS and hold figures of runs 5, 8, 9, 12, 14, 20, 23 and 26 are sign-off's, on its
+extracted parasitics; run 6's are the flow's at global routing, after its repair, run 7's the flow's on the
+extracted wires after its first ECO round, run 10's the flow's on the extracted wires before its second ECO round's
+repair, run 11's the flow's estimate at global routing, run 13's the flow's on the extracted wires after its last
+stage, those of runs 15 to 19 the flow's after the clock tree on placement estimates (``make unit-paths``), run 21's
+the flow's on the extracted wires after its antenna stage, and those of runs 24 and 25 the flow's on the extracted
+wires after their first ECO round. Power and area by run are in the record of runs 10 to 12.

@@ -1,10 +1,10 @@
-Window opening, deferral deadlines and silence (run 24)
-=======================================================
+Window opening, deferral deadlines and silence (runs 24 to 26)
+==============================================================
 
 Four faults of the RTL of release 1.2 were found by directed tests at the ports, each with legal input. The
 testbench gained a test for each (``opening``, ``late_booking``, ``deadline`` and ``silence``, run within the
 ``deferred_reset``, ``candidates`` and ``offset`` runs, since sign-off allows 12 runs), which fails on the RTL of
-commit 2d6588c and passes on the mended RTL, and run 24 lays out the mended RTL.
+commit 2d6588c and passes on the mended RTL. Runs 24 to 26 lay out the mended RTL, and run 26 passes sign-off.
 
 Faults and causes
 -----------------
@@ -175,5 +175,84 @@ read:
      - +0.010 ns
      - +0.024 ns
 
-The second round found no further buffer to remove. Run 25 was still in its second round when this record was
-written, so its antenna and final stages, its views and a sign-off run on it are still to come.
+The second round found no further buffer to remove. Run 25 was stopped in its second round, and run 26 repeats
+its ECO on 10 threads.
+
+Run 26
+------
+
+Run 26 takes run 24's routed database through the ECO, antenna and final stages of the flow of commit b7be80b, on
+10 threads like run 24, then builds the views and runs ``make signoff`` with ``--record`` on 10 threads. The flow's
+inputs up to detailed routing are the same at commits c09eff4 and b7be80b (their stage stamps are equal), so run 26
+is the result of the flow of b7be80b on 10 threads from an empty build folder; that whole build was not run again
+from an empty folder.
+
+The ECO's first round on 10 threads bypassed the same two buffers as run 25 on 6 threads and read the same slacks
+before the second round. The second round inserted five buffers for slew and capacitance, rerouted 44 nets and
+removed no SRAM clock buffer. The antenna stage found one memory input at or above its margin (the cell RAM's
+``A_DIN[0]``, ratio 182) and gave it a diode. Every detailed routing of the three stages ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner unless named, flow's extraction
+     - Setup (ns)
+     - Hold (ns)
+   * - before the ECO
+     - -0.136
+     - -0.152 (-0.064 fast)
+   * - after the first ECO round
+     - +0.089
+     - +0.108 (+0.024 fast)
+   * - after the antenna stage
+     - +0.091
+     - +0.108 (+0.031 fast)
+
+Sign-off (SIGNOFF PASS, 30 checks passed; frozen, levels, faults and record not applicable) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 26
+     - Run 23 (RTL before the mends)
+   * - Setup, functional mode, slow, typical and fast corners
+     - +0.091, +0.716, +1.007 ns
+     - +0.021 ns at the slow corner
+   * - Hold, functional mode, slow, typical and fast corners
+     - +0.106, +0.064, +0.023 ns
+     - +0.094, +0.062, +0.027 ns
+   * - Shift mode, setup and hold at the slow corner, hold at the fast corner
+     - +2.573, +0.106, +0.023 ns
+     - not recorded here
+   * - Clock slew at typical
+     - 101.4 ps
+     - 86.0 ps
+   * - Port-register skew
+     - 0.259 ns
+     - 0.247 ns
+   * - Power at the workload, of it the clock network
+     - 93.50 mW, 26.73 mW
+     - 93.85 mW, 28.1 mW
+   * - Static IR drop, worst rail
+     - 0.057% (0.68 mV)
+     - 0.054% (0.65 mV)
+   * - Cell area, utilization
+     - 1,325,733 um\ :sup:`2`, 64.59%
+     - 1,326,947 um\ :sup:`2`, 64.6%
+   * - Cells after synthesis
+     - 73,039
+     - 72,542
+   * - Mutants, coverage
+     - 26 of 30 and 18 of 20, 98.6% of lines and 98.0% of branches
+     - 26 of 30 and 19 of 20, the same coverage
+
+The worst setup path is still the candidate RAM's read (``u_sched/cand_rd_data[7]``, +0.091 ns), and the worst
+hold path a stream input at the fast corner (``chan_data[115]``, +0.023 ns). In the final netlist 104 of the 129
+stream inputs keep their hold delay cell, and the others carry an ``sg13g2_buf_1`` from the setup repairs (149 of
+the block's inputs drove a hold delay cell before the ECO and 125 after its first round).
+
+The project's own checks on the same layout: scan shift (10,156 scan flops in 8 chains), scripted sites (1,792 of
+1,792, spares 800 of 800), clock figures (mean insertion delay 2.401 ns for ``core_clk`` and 0.972 ns for
+``fabric_clk`` at the slow corner, port skew 0.221 ns), TopMetal2, four-state, views and the stricter antenna deck
+(no marker in its 31 rules, 18.7 minutes) passed. ``make signoff`` ended with status 0.
