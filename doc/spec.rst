@@ -315,12 +315,13 @@ For each candidate the scheduler also:
 A new candidate on an ARFCN replaces that ARFCN's booking. The booking state is kept in flops cleared by the
 core reset, and the candidate log holds only the payload that the host reads.
 
-The scheduler compares every beat index with the window start of every booking. The window of a booking opens
-at the beat whose index equals its window start. A booking whose window start has passed unseen, that is
-(beat_index - window_start) mod 2\ :sup:`16` lies between 0 and 32,767, opens at the current beat. When several
-windows open at the same beat, they are served in ARFCN order within that beat slot. An opening booking takes the
-lowest free ring if the ring rule of the Deferral section allows it, and the beat that opens the window is
-sample 0 of word 0 of the ring.
+The scheduler compares every beat index with the window start of every booking. The window of a booking opens at the
+beat whose index equals its window start. A booking whose window start has passed unseen, that is (beat_index -
+window_start) mod 2\ :sup:`16` lies between 0 and 32,767, opens at the current beat, which is the next beat taken
+when the booking is made between beats (for example while ``chan_valid`` is low). When several windows open at the
+same beat, they are served in ARFCN order within that beat slot. An opening booking takes the lowest free ring if
+the ring rule of the Deferral section allows it, and the beat that opens the window is sample 0 of word 0 of the
+ring.
 
 Allowed detector settings
 -------------------------
