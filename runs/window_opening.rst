@@ -186,7 +186,7 @@ Run 26 takes run 24's routed database through the ECO, antenna and final stages 
 inputs up to detailed routing are the same at commits c09eff4 and b7be80b (their stage stamps are equal), so run 26
 is the result of the flow of b7be80b on 10 threads from an empty build folder. A rebuild of the flow of commit
 0c75372 (the same flow inputs) from an empty build folder on 10 threads gave every database from the floorplan to
-the final one, the final netlist and SDC equal byte for byte to run 26's, and a GDS whose geometry KLayout's layout
+the final one but that of global routing, the final netlist and SDC equal byte for byte to run 26's, and a GDS whose geometry KLayout's layout
 comparison finds equal (the files differ only in their date records). Its global routing database differed from run
 24's in 601 bytes that no instance or net attribute read through OpenDB showed, and the routed databases were equal
 again.
