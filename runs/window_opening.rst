@@ -181,15 +181,15 @@ its ECO on 10 threads.
 Run 26
 ------
 
-Run 26 takes run 24's routed database through the ECO, antenna and final stages of the flow of commit b7be80b, on
-10 threads like run 24, then builds the views and runs ``make signoff`` with ``--record`` on 10 threads. The flow's
+Run 26 takes run 24's routed database through the ECO, antenna and final stages of the flow of commit b7be80b, on 10
+threads like run 24, then builds the views and runs ``make signoff`` with ``--record`` on 10 threads. The flow's
 inputs up to detailed routing are the same at commits c09eff4 and b7be80b (their stage stamps are equal), so run 26
 is the result of the flow of b7be80b on 10 threads from an empty build folder. A rebuild of the flow of commit
 0c75372 (the same flow inputs) from an empty build folder on 10 threads gave every database from the floorplan to
-the final one but that of global routing, the final netlist and SDC equal byte for byte to run 26's, and a GDS whose geometry KLayout's layout
-comparison finds equal (the files differ only in their date records). Its global routing database differed from run
-24's in 601 bytes that no instance or net attribute read through OpenDB showed, and the routed databases were equal
-again.
+the final one but that of global routing, the final netlist and SDC equal byte for byte to run 26's, and a GDS whose
+geometry KLayout's layout comparison finds equal (the files differ only in their date records). Its global routing
+database differed from run 24's in 601 bytes that no instance or net attribute read through OpenDB showed, and the
+routed databases were equal again.
 
 The ECO's first round on 10 threads bypassed the same two buffers as run 25 on 6 threads and read the same slacks
 before the second round. The second round inserted five buffers for slew and capacitance, rerouted 44 nets and
