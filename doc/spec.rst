@@ -186,19 +186,27 @@ frequency error, so corr_im approaches power during the tone, while it stays nea
 
 The detector keeps four 22-bit signed leaky sums of these products::
 
-   acc = sat22(acc - (acc >>> k) + product)
+   acc  = sat22(acc - leak + product)
+   leak = acc >>> k                          when acc <= 0
+          (acc >>> k) + 1                    when acc > 0 and acc mod 2^k > 0
+          acc >>> k                          when acc > 0 and acc mod 2^k = 0
 
 Here ``>>>`` is an arithmetic shift, which rounds toward minus infinity, and ``sat22`` limits the result to
--2\ :sup:`21` to 2\ :sup:`21` - 1. The detection sums ``im_acc`` and ``pwr_acc`` add corr_im and power with the
+-2\ :sup:`21` to 2\ :sup:`21` - 1. The leak is acc / 2\ :sup:`k` rounded away from zero, so every nonzero sum leaks
+at least one LSB a beat, and under zero input every sum reaches 0 (from a magnitude below 2\ :sup:`k` it steps
+by one LSB a beat). A sum that stopped short of 0 would leave both sums of a pair at one value, at which the
+comparisons below hold. The detection sums ``im_acc`` and ``pwr_acc`` add corr_im and power with the
 floor shift k = 4 + shift, where ``shift`` (0 to 3) comes from the DETECT register. The timing sums ``im_fast``
 and ``pwr_fast`` add the same products with k = 4 at every setting. All four sums are updated before the
 comparisons of the same beat.
 
 **Flag.** After the update of beat n the detector evaluates::
 
-   above(n) = (16 * im_acc > thr * pwr_acc)
+   above(n) = (16 * im_acc > thr * pwr_acc) and (power(n) > 0)
 
-where ``thr`` (0 to 15) is the threshold fraction thr/16 from DETECT. A run counter counts consecutive beats with
+where ``thr`` (0 to 15) is the threshold fraction thr/16 from DETECT. A beat of zero power is no tone: through a
+silence both detection sums only decay, by the same factor, so the compare of the sums alone would keep a run
+that was under way when the silence began until the sums reach 0. A run counter counts consecutive beats with
 ``above`` = 1 and saturates at 255. The FCCH flag rises at the beat at which the run reaches ``count`` (DETECT,
 1 to 255), once per run. The flag decides whether a tone is present. It only arms the detector, and the timing and
 the frequency of the candidate come from the timing sums and the tone sums below.
@@ -207,9 +215,13 @@ the frequency of the candidate come from the timing sums and the tone sums below
 
    fast(n) = (9 * pwr_fast < 16 * im_fast) and (power(n) > 0)
 
-A beat of zero power is no tone. Through a silence (a channel that the channelizer sets to zero) both timing sums
-only decay, by the same factor, so the compare of the sums alone would hold ``fast`` at 1 until the signal returns.
-With the second term an interval ends 8 beats after the tone, and its fall beat is the first beat of zero power.
+A beat of zero power is no tone, as for the flag. Through a silence (a channel that the channelizer sets to zero)
+both timing sums only decay, by the same factor, so the compare of the sums alone would hold ``fast`` at 1 until
+they reach 0, about 140 beats after a tone of amplitude 60. With the second term an interval ends 8 beats after
+the tone, and its fall beat is the first beat of zero power. Where a quiet channel still carries a beat of one
+LSB now and then, such a beat has ``fast`` = 1 while the tone's share of the sums decays, and the interval ends
+once im_fast has reached 0, about 130 beats after the tone; its candidate is presented while the channel is still
+quiet, and its window lies about 65 beats late.
 
 A two-state machine finds the intervals in which ``fast`` holds, each edge qualified by 8 beats:
 
@@ -258,7 +270,7 @@ step 5, before it is read. Every unit takes its operands from registers:
    * - 7 to 12
      - the flag compare (steps 7 to 10) and the timing compare (steps 11 and 12), one power multiple a step
    * - 11
-     - the run counter and the flag
+     - the run counter and the flag, with the zero-power term from the power product of step 2
    * - 13
      - the timing state machine and the candidate, whose edge beats were taken in step 6, with the zero-power
        term from the power product of step 2

@@ -114,7 +114,7 @@ def flag_study(shift, trials, traffic, traffic_intervals):
         level_sums = tone_detector.detection_sums(trials[snr_db].product, shift)
         qualified = trials[snr_db].chosen
         for thr in THRESHOLDS:
-            runs = level_runs(tone_detector.above(level_sums, thr))
+            runs = level_runs(tone_detector.above(level_sums, thr, trials[snr_db].product[2]))
             for count in COUNTS:
                 entry = outcome[(thr, count)]
                 errors = []
@@ -135,7 +135,7 @@ def flag_study(shift, trials, traffic, traffic_intervals):
 
     level_sums = tone_detector.detection_sums(traffic, shift)
     for thr in THRESHOLDS:
-        runs = level_runs(tone_detector.above(level_sums, thr))
+        runs = level_runs(tone_detector.above(level_sums, thr, traffic[2]))
         for count in COUNTS:
             for stream, rises in enumerate(flag_rises(runs, count)):
                 presented = tone_detector.arm(rises, traffic_intervals[stream])

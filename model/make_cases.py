@@ -640,7 +640,7 @@ def flag_rise_in(case, in_phase, quadrature, arfcn, start, burst_beat):
     # first flag rise after burst_beat for a detector cleared at start
     stop = int(burst_beat) + scheduler.FCCH_BEATS
     product = tone_detector.products(in_phase[start:stop, [arfcn]], quadrature[start:stop, [arfcn]])
-    level = tone_detector.above(tone_detector.detection_sums(product, case.shift), case.thr)
+    level = tone_detector.above(tone_detector.detection_sums(product, case.shift), case.thr, product[2])
     rises = [start + rise for rise in tone_detector.flag_rises(level[:, 0], case.count)]
     rises = [rise for rise in rises if rise >= burst_beat]
     return rises[0] if rises else None

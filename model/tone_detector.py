@@ -22,12 +22,18 @@ def products(in_phase, quadrature):
     return np.stack((corr_re, corr_im, power))
 
 
+def leak(acc, k):
+    # acc / 2^k rounded away from zero, so that every nonzero sum leaks at least one LSB and a sum under
+    # zero input reaches zero: the floor acc >>> k for a negative sum, the ceiling for a positive one
+    return np.where(acc > 0, -((-acc) >> k), acc >> k)
+
+
 def leaky(product, k):
-    # rows of product are summed separately: acc <= sat22(acc - (acc >>> k) + product)
+    # rows of product are summed separately: acc <= sat22(acc - leak(acc) + product)
     acc = np.zeros(product.shape[0:1] + product.shape[2:], dtype=np.int64)
     history = np.empty_like(product)
     for n in range(product.shape[1]):
-        acc -= acc >> k
+        acc -= leak(acc, k)
         acc += product[:, n]
         np.clip(acc, ACC_MIN, ACC_MAX, out=acc)
         history[:, n] = acc
@@ -44,12 +50,14 @@ def timing_sums(product):
     return leaky(product[1:3], FAST_SHIFT)
 
 
-def above(sums, thr):
-    return 16 * sums[0] > thr * sums[1]
+def above(sums, thr, power):
+    # a beat of zero power is no tone: through a silence both sums decay by the same factor, which would hold
+    # the compare as it was when the silence began
+    return (16 * sums[0] > thr * sums[1]) & (power > 0)
 
 
 def fast(sums, power, fast_num=FAST_NUM):
-    # a beat of zero power is no tone, since both sums only decay through a silence
+    # a beat of zero power is no tone, as for the flag
     return (fast_num * sums[1] < 16 * sums[0]) & (power > 0)
 
 
@@ -113,7 +121,7 @@ def arm(rises, interval_list):
 
 def candidates(in_phase, quadrature, shift, thr, count):
     product = products(in_phase, quadrature)
-    level = above(detection_sums(product, shift), thr)
+    level = above(detection_sums(product, shift), thr, product[2])
     timing = fast(timing_sums(product), product[2])
     found = []
     for stream in range(level.shape[1]):

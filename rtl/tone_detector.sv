@@ -47,6 +47,8 @@ module tone_detector (
   logic signed [24:0] source;
   logic signed [21:0] leak_source;
   logic signed [21:0] leak_shifted;
+  logic               leak_fraction;
+  logic               leak_up;
   logic signed [21:0] leak;
   logic signed [24:0] base;
   logic signed [24:0] total;
@@ -70,6 +72,7 @@ module tone_detector (
   logic               power_zero;
   logic               powered;
   logic               timing;
+  logic               detected;
 
   logic [7:0]         run;
   logic               flag_rise;
@@ -218,7 +221,20 @@ module tone_detector (
     endcase
   end
 
-  assign leak = leak_source - leak_shifted;
+  // The leak rounds away from zero, so that every nonzero sum leaks at least one LSB a beat and a sum under zero
+  // input reaches zero. The shift rounds a negative sum that way already; a positive sum with a nonzero fraction
+  // leaks one LSB more, which the adder takes as its carry in: source - shifted - up = source + ~shifted + !up.
+  always_comb begin
+    case (leak_shift)
+      2'd0: leak_fraction = |leak_source[3:0];
+      2'd1: leak_fraction = |leak_source[4:0];
+      2'd2: leak_fraction = |leak_source[5:0];
+      default: leak_fraction = |leak_source[6:0];
+    endcase
+  end
+
+  assign leak_up = !leak_source[21] && leak_fraction;
+  assign leak = leak_source + ~leak_shifted + 22'(!leak_up);
 
   always_ff @(posedge gated_clk) begin
     if (!sum_source) begin
@@ -310,7 +326,10 @@ module tone_detector (
 
   assign positive = !margin[26];
 
-  // detection flag: the run of beats above the threshold reaching count arms the detector
+  // detection flag: the run of beats above the threshold reaching count arms the detector; a beat of zero
+  // power is not above it (see the timing condition below)
+  assign detected = positive && powered;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 8'd0;
@@ -319,19 +338,20 @@ module tone_detector (
       run <= 8'd0;
       flag_rise <= 1'b0;
     end else if (step[11]) begin
-      if (!positive) begin
+      if (!detected) begin
         run <= 8'd0;
       end else if (run != 8'hff) begin
         run <= run + 8'd1;
       end
-      flag_rise <= positive && ({1'b0, run} + 9'd1 == {1'b0, count});
+      flag_rise <= detected && ({1'b0, run} + 9'd1 == {1'b0, count});
     end
   end
 
-  // A beat of zero power is no tone. Through a silence both timing sums only decay,
-  // by the same factor, so their compare alone would hold the interval open. The
-  // power is in corr in step 3, and its flag moves on in step 9, before the next
-  // beat's step 3 can replace it.
+  // A beat of zero power is no tone. Through a silence each pair of sums decays by
+  // one factor, so its compare alone would hold the flag's run and the interval as
+  // they were when the silence began. The power is in corr in step 3, and its flag
+  // moves on in step 9, before the next beat's step 3 can replace it, so it serves
+  // the flag in step 11 and the timing state in step 13.
   always_ff @(posedge gated_clk) begin
     if (step[3]) begin
       power_zero <= corr == 17'sd0;
