@@ -220,8 +220,9 @@ both timing sums only decay, by the same factor, so the compare of the sums alon
 they reach 0, about 140 beats after a tone of amplitude 60. With the second term an interval ends 8 beats after
 the tone, and its fall beat is the first beat of zero power. Where a quiet channel still carries a beat of one
 LSB now and then, such a beat has ``fast`` = 1 while the tone's share of the sums decays, and the interval ends
-once im_fast has reached 0, about 130 beats after the tone; its candidate is presented while the channel is still
-quiet, and its window lies about 65 beats late.
+once im_fast has reached 0, 127 to 133 beats after the tone. The candidate is then presented while the channel is
+still quiet, but its window opens about 58 beats late, beyond the search, so the SCH after such a stretch is not
+found.
 
 A two-state machine finds the intervals in which ``fast`` holds, each edge qualified by 8 beats:
 
@@ -339,15 +340,14 @@ Allowed detector settings
 -------------------------
 
 The timing constants and the allowed settings of DETECT come from the detector study of the reference model,
-which runs with ``python3 model/detector_study.py`` (about 46 s). The study places FCCH bursts on a
+which runs with ``python3 model/detector_study.py`` (about two minutes). The study places FCCH bursts on a
 constant-envelope GMSK carrier of amplitude 60 at signal-to-noise ratios of 5, 8, 10, 15, 20, 25 and 30 dB,
 with frequency errors up to 3 kHz, and adds 1.02 million beats of traffic without an FCCH. It runs 2,048 bursts
 at each ratio for the timing and the frequency, and 192 at each ratio for every flag setting.
 
 The timing threshold of 9/16, the qualification of 8 beats and the delay of 12 beats were chosen among thresholds
 of 8/16 to 10/16 and qualifications of 4 to 12 beats. With them no FCCH is split or missed from 8 dB up, 19 of
-2,048 FCCHs are split at 5 dB, and the midpoint lags the burst centre by 12.25 beats on average. Run again with the
-zero-power term, the study gives the same figures.
+2,048 FCCHs are split at 5 dB, and the midpoint lags the burst centre by 12.25 beats on average.
 
 A flag setting is allowed when it gives no candidate away from an FCCH, exactly one candidate for every FCCH from
 8 dB up, and a window start within 24 beats of the search centre, against the search's 32 beats on each side.
@@ -379,6 +379,10 @@ and the corners with the highest threshold miss up to 156 of 192 FCCHs at that r
 detected and placed reliably down to 8 dB. The reset value of DETECT (shift 1, thr 8, count 128) lies inside the
 allowed range.
 
+The study also puts a quiet stretch of 1,000 beats into traffic without an FCCH (32 streams each of exact zeros,
+one LSB on every third or eighth beat, and noise of 0.45 LSB rms). At the reset value and at every corner of the
+allowed ranges, no flag rises in the stretch and no candidate follows.
+
 The coarse frequency error measured in the same study, in frequency units, is given below. The eight bins of the
 resolver reach 128 units on each side of the coarse frequency.
 
@@ -391,7 +395,7 @@ resolver reach 128 units on each side of the coarse frequency.
      - Worst error
      - Candidates beyond 128 units
    * - 5 dB
-     - 152.1
+     - 152.2
      - 603.5
      - 39.48%
    * - 8 dB

@@ -22,6 +22,15 @@ TRAFFIC_STREAMS = 32
 TRAFFIC_BEATS = 32000
 AMPLITUDE = 60.0
 OFFSET_HZ = 3000.0
+QUIET_TRIALS = 64
+QUIET_BEATS = 2100
+QUIET_NOISE = 0.45
+DITHER_STEPS = (3, 4, 5, 6, 7, 8)
+SILENCE_START = 2500
+SILENCE_BEATS = 1000
+SILENCE_STREAMS = 32
+SILENCE_TOTAL = 6000
+DETECT_RESET = (1, 8, 128)
 
 
 class Trials:
@@ -200,6 +209,96 @@ def frequency_table(trials):
                                                      np.max(np.abs(errors)), 100.0 * np.mean(np.abs(errors) > 128)))
 
 
+def quiet_stretch(kind, length, generator):
+    # samples of a quiet channel: exact zeros, one LSB on every step-th beat, or rounded noise
+    in_phase = np.zeros(length, dtype=np.int64)
+    quadrature = np.zeros(length, dtype=np.int64)
+    if kind == "zeros":
+        return in_phase, quadrature
+    if kind == "noise":
+        return (np.round(generator.normal(0.0, QUIET_NOISE, length)).astype(np.int64),
+                np.round(generator.normal(0.0, QUIET_NOISE, length)).astype(np.int64))
+    beats = np.arange(0, length, kind)
+    signs = generator.choice((-1, 1), len(beats))
+    on_q = generator.integers(0, 2, len(beats)).astype(bool)
+    in_phase[beats[~on_q]] = signs[~on_q]
+    quadrature[beats[on_q]] = signs[on_q]
+    return in_phase, quadrature
+
+
+def quiet_after_fcch():
+    # an FCCH followed by a quiet stretch: where the interval falls after the tone, whether the candidate comes
+    # while the channel is still quiet, and the centre error of its window
+    print()
+    print("quiet channel after an FCCH: %d FCCHs of amplitude %.0f for each kind of quiet stretch of %d beats, DETECT "
+          "shift %d thr %d count %d; fall = beats from the end of the tone to the fall beat; in quiet = candidates "
+          "presented before the stretch ends" % ((QUIET_TRIALS, AMPLITUDE, QUIET_BEATS) + DETECT_RESET))
+    print("  quiet stretch          fall mean  fall max  in quiet  centre error mean  worst")
+    kinds = ["zeros"] + list(DITHER_STEPS) + ["noise"]
+    for index, kind in enumerate(kinds):
+        generator = np.random.default_rng(300 + index)
+        falls = []
+        errors = []
+        in_quiet = 0
+        for trial in range(QUIET_TRIALS):
+            frequency_hz = float(generator.uniform(-OFFSET_HZ, OFFSET_HZ))
+            carrier = scenario.Carrier(AMPLITUDE, None, frequency_hz, seed=5000 + 100 * index + trial)
+            carrier.fcch(FCCH_BEAT)
+            beats = FCCH_BEAT + scheduler.FCCH_BEATS + QUIET_BEATS + 400
+            in_phase, quadrature = scenario.carrier_samples(carrier, beats)
+            end = FCCH_BEAT + scheduler.FCCH_BEATS - 2
+            in_phase[end:end + QUIET_BEATS], quadrature[end:end + QUIET_BEATS] = quiet_stretch(kind, QUIET_BEATS,
+                                                                                             generator)
+            found = tone_detector.candidates(in_phase[:, None], quadrature[:, None], *DETECT_RESET)
+            tone = [entry for entry in found if entry["rise"] < end and entry["fall"] > FCCH_BEAT]
+            if len(tone) != 1:
+                continue
+            falls.append(tone[0]["fall"] - end)
+            in_quiet += tone[0]["end"] < end + QUIET_BEATS
+            midpoint = tone[0]["rise"] + (tone[0]["fall"] - tone[0]["rise"]) // 2
+            errors.append(scenario.centre_error(FCCH_BEAT, midpoint - scheduler.FAST_DELAY + scheduler.WINDOW_LEAD))
+        label = "one LSB every %d beats" % kind if isinstance(kind, int) else {
+            "zeros": "exact zeros", "noise": "noise %.2f LSB rms" % QUIET_NOISE}[kind]
+        if not falls:
+            print("  %-22s no candidate from the FCCH" % label)
+            continue
+        print("  %-22s %9.1f %9d %6d/%d %18.1f %6.1f" % (label, np.mean(falls), np.max(falls), in_quiet, QUIET_TRIALS,
+                                                      np.mean(errors), np.max(np.abs(errors))))
+
+
+def silence_in_traffic(corners):
+    # traffic without an FCCH and a quiet stretch in it: flags raised in the stretch and candidates, at the
+    # reset value of DETECT and at every corner of the allowed ranges
+    print()
+    print("quiet stretch in traffic: %d streams of traffic of amplitude %.0f without an FCCH, %d beats from beat %d "
+          "quiet; flags raised in the stretch / candidates in the stream" % (SILENCE_STREAMS, AMPLITUDE,
+                                                                         SILENCE_BEATS, SILENCE_START))
+    kinds = ["zeros", 3, 8, "noise"]
+    print("  shift  thr count" + "".join("%16s" % ("every %d" % kind if isinstance(kind, int) else kind)
+                                         for kind in kinds))
+    products = []
+    for index, kind in enumerate(kinds):
+        generator = np.random.default_rng(400 + index)
+        in_phase = np.zeros((SILENCE_TOTAL, SILENCE_STREAMS), dtype=np.int64)
+        quadrature = np.zeros((SILENCE_TOTAL, SILENCE_STREAMS), dtype=np.int64)
+        for stream in range(SILENCE_STREAMS):
+            carrier = scenario.Carrier(AMPLITUDE, None, 0.0, seed=7000 + stream)
+            in_phase[:, stream], quadrature[:, stream] = scenario.carrier_samples(carrier, SILENCE_TOTAL)
+            stop = SILENCE_START + SILENCE_BEATS
+            in_phase[SILENCE_START:stop, stream], quadrature[SILENCE_START:stop, stream] = quiet_stretch(
+                kind, SILENCE_BEATS, generator)
+        products.append((in_phase, quadrature, tone_detector.products(in_phase, quadrature)))
+    for shift, thr, count in [DETECT_RESET] + corners:
+        cells = []
+        for in_phase, quadrature, product in products:
+            level = tone_detector.above(tone_detector.detection_sums(product, shift), thr, product[2])
+            flags = sum(1 for stream in range(SILENCE_STREAMS) for rise in tone_detector.flag_rises(level[:, stream], count)
+                        if SILENCE_START <= rise < SILENCE_START + SILENCE_BEATS)
+            found = tone_detector.candidates(in_phase, quadrature, shift, thr, count)
+            cells.append("%16s" % ("%d / %d" % (flags, len(found))))
+        print("  %5d %4d %5d" % (shift, thr, count) + "".join(cells))
+
+
 def main():
     trials = {snr_db: Trials(snr_db, 100 + index, TIMING_TRIALS) for index, snr_db in enumerate(SNRS)}
     delays = timing_choice(trials)
@@ -263,6 +362,11 @@ def main():
                     else:
                         cells.append("%10s" % "none")
                 print("  %5d %4d %5d " % (shift, thr, count) + "".join(cells) + "%8d%8d" % (entry["miss5"], entry["over5"]))
+
+    quiet_after_fcch()
+    corners = [(shift, thr, count) for shift in range(4) if chosen[shift] is not None
+               for thr in chosen[shift][1:3] for count in chosen[shift][3:5]]
+    silence_in_traffic(corners)
     return 0
 
 
