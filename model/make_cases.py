@@ -86,6 +86,22 @@ SILENCE_AMPLITUDE = 60.0
 SILENCE_BOOKED = 16
 SILENCE_SPREAD = 6
 
+# quiet stretches after the FCCH of each ARFCN, with one LSB every few beats
+QUIET_BEATS = (2100, 600, 1650, 900, 1900, 1200)
+QUIET_STEPS = (3, 8, 5, 4, 7, 6)
+QUIET_LSBS = ((1, 0), (0, -1), (-1, 0), (0, 1))
+QUIET_FALL = 160
+
+# traffic without an FCCH, silenced on every ARFCN at once
+TRAFFIC_QUIET_START = 2500
+TRAFFIC_QUIET_BEATS = 1000
+TRAFFIC_AFTER = 2200
+FLOOR_FLAGS = 3
+FLOOR_CANDIDATES = 2
+
+# the lowest allowed corner, where a run of the flag can reach its count in the silence before both sums leak to 0
+LOW_DETECT = (0, 5, 96)
+
 
 def first_frame(generator):
     return 51 * int(generator.integers(0, HYPERFRAME // 51)) + 1 + 10 * int(generator.integers(0, 5))
@@ -905,6 +921,205 @@ def write_writes(case, evaluation, directory):
         handle.write(WRITE_END + "\n")
 
 
+def quiet_after_fcch():
+    # a clean FCCH on ARFCNs 0 to 5, each followed by a quiet stretch that carries one LSB every few beats.
+    # The LSBs hold the timing interval open until im_fast reaches zero, so the candidate comes about 130
+    # beats after the tone and its window lies too late for the SCH.
+    case = scenario.Case("quiet_after_fcch", 200 + STAGGER * (len(QUIET_BEATS) - 1) + WINDOW_END, *DETECT,
+                         enable=(1 << len(QUIET_BEATS)) - 1, seed=43)
+    case.patterns = {}
+    case.writes = []
+    generator = np.random.default_rng(case.seed)
+    cells = Cells(generator)
+    for arfcn, (beats, step) in enumerate(zip(QUIET_BEATS, QUIET_STEPS)):
+        carrier = case.carrier(arfcn, SILENCE_AMPLITUDE, None, float(generator.uniform(-1500.0, 1500.0)))
+        cells.add(carrier, arfcn, 200 + STAGGER * arfcn)
+        start = 200 + STAGGER * arfcn + 2 * sch_code.BURST_LENGTH - 1
+        samples = [(0, 0)] * beats
+        for index, offset in enumerate(range(step - 1, beats, step)):
+            samples[offset] = QUIET_LSBS[(arfcn + index) % len(QUIET_LSBS)]
+        case.patterns[arfcn] = (start, samples)
+        case.writes.append((start + beats, case.enable))
+    case.writes.sort()
+    case.evaluate = evaluate_quiet
+    return case
+
+
+def evaluate_quiet(case):
+    in_phase, quadrature = scenario.build_stream(case)
+    apply_patterns(case, in_phase, quadrature)
+    found = scenario.detect(case, in_phase, quadrature)
+    result = schedule_writes(case, found)
+    result["found"] = found
+
+    # one candidate from each FCCH, falling soon after the tone and booked before the traffic resumes
+    for arfcn, (start, samples) in sorted(case.patterns.items()):
+        burst = case.carriers[arfcn].bursts[0]
+        resume = start + len(samples)
+        if resume > burst["sch_beat"] - 2:
+            raise ValueError("quiet_after_fcch: the quiet stretch of ARFCN %d reaches its SCH" % arfcn)
+        own = [entry for entry in found if entry["arfcn"] == arfcn]
+        inside = [entry for entry in own
+                  if entry["rise"] < burst["beat"] + scheduler.FCCH_BEATS and entry["fall"] > burst["beat"]]
+        if len(own) != 1 or inside != own:
+            raise ValueError("quiet_after_fcch: ARFCN %d gives candidates at beats %s"
+                             % (arfcn, [(entry["rise"], entry["fall"]) for entry in own]))
+        entry = own[0]
+        entry["burst"] = burst
+        if not 0 <= entry["fall"] - start <= QUIET_FALL:
+            raise ValueError("quiet_after_fcch: ARFCN %d falls at beat %d, the tone ends at beat %d"
+                             % (arfcn, entry["fall"], start))
+        if entry["end"] >= resume:
+            raise ValueError("quiet_after_fcch: ARFCN %d presents at beat %d, the traffic resumes at beat %d"
+                             % (arfcn, entry["end"], resume))
+        booked, _ = result["snapshots"][resume]
+        if not booked >> arfcn & 1:
+            raise ValueError("quiet_after_fcch: ARFCN %d not booked at beat %d" % (arfcn, resume))
+
+    check_write_margins(case, found, result)
+    baseline = scenario.outcome(result)
+    for resolve_beats in scenario.RESOLVE_SWEEP:
+        for done_beats in scenario.DONE_SWEEP:
+            trial = scenario.outcome(schedule_writes(case, found, resolve_beats=resolve_beats, done_beats=done_beats))
+            if trial != baseline:
+                raise ValueError("quiet_after_fcch: ring outcome depends on the resolution time (%d beats)"
+                                 % resolve_beats)
+    if result["deferrals"] or any(event[0] == "replaced" for event in result["events"]):
+        raise ValueError("quiet_after_fcch: a deferral or a replaced booking")
+
+    # every late window must fail parity, wherever near its peak a fixed-point resolver lands
+    parity_failures = 0
+    checks = []
+    for capture in result["captures"]:
+        entry = found[capture["tag"]]
+        opened = capture["opened"]
+        window = (in_phase[opened:opened + scheduler.WINDOW_BEATS, entry["arfcn"]]
+                  + 1j * quadrature[opened:opened + scheduler.WINDOW_BEATS, entry["arfcn"]])
+        decoded = resolver.resolve(window, entry["coarse"])
+        if any(other["parity_ok"] for other in decoded["close"]):
+            raise ValueError("quiet_after_fcch: ARFCN %d decodes from its window at beat %d" % (entry["arfcn"], opened))
+        parity_failures += 1
+        late = -scenario.centre_error(entry["burst"]["beat"], entry["window"])
+        checks.append("ARFCN %d window %5d: %d beats late, falls %d beats after the tone, parity failure at h %d bin %d"
+                      % (entry["arfcn"], opened, late, entry["fall"] - case.patterns[entry["arfcn"]][0],
+                         decoded["h"], decoded["bin"]))
+    checks.append("quiet stretches of %s beats with one LSB every %s beats; every candidate is booked before the "
+                  "traffic resumes" % (", ".join(str(beats) for beats in QUIET_BEATS),
+                                       ", ".join(str(step) for step in QUIET_STEPS)))
+
+    windows = [capture["opened"] for capture in result["captures"]]
+    mask = scenario.CHECK_CANDIDATES | scenario.CHECK_DEFERRALS | scenario.CHECK_CELLS | scenario.CHECK_PARITY
+    if len(set(windows)) == len(windows):
+        mask |= scenario.CHECK_ORDER
+    return {
+        "in_phase": in_phase,
+        "quadrature": quadrature,
+        "found": found,
+        "schedule": result,
+        "cells": [],
+        "summary": [case.beats, len(found), result["deferrals"], 0, parity_failures, mask],
+        "checks": checks,
+    }
+
+
+def traffic_silence():
+    # traffic on every ARFCN with no FCCH, silenced on all of them at once. With the floor leak and no power
+    # term in the flag, the flag's compare holds through the silence where im_acc is 16 or more when the
+    # silence begins, which depends on the traffic. Seed 59 gives flags there on seven ARFCNs and candidates
+    # on four. Six of the seeds 40 to 59 give fewer than three flags or two candidates.
+    return silenced_traffic("traffic_silence", DETECT, 59, floor_leak_candidates, "with the floor leak",
+                            FLOOR_FLAGS, FLOOR_CANDIDATES)
+
+
+def traffic_silence_low():
+    # traffic_silence at the lowest allowed corner, against the mended leak without the power term in the flag.
+    # Seed 64 gives that detector flags in the silence and candidates on two ARFCNs, where 24 of the seeds 60 to
+    # 99 give it no candidate.
+    return silenced_traffic("traffic_silence_low", LOW_DETECT, 64, unpowered_candidates,
+                            "with no power term in the flag", 1, 1)
+
+
+def silenced_traffic(name, detect, seed, variant, label, flags, candidates):
+    case = scenario.Case(name, TRAFFIC_QUIET_START + TRAFFIC_QUIET_BEATS + TRAFFIC_AFTER, *detect, seed=seed)
+    case.patterns = {}
+    generator = np.random.default_rng(case.seed)
+    for arfcn in range(scenario.ARFCNS):
+        case.carrier(arfcn, SILENCE_AMPLITUDE, None, float(generator.uniform(-1500.0, 1500.0)))
+        case.patterns[arfcn] = (TRAFFIC_QUIET_START, [(0, 0)] * TRAFFIC_QUIET_BEATS)
+    case.variant = (variant, label, flags, candidates)
+    case.evaluate = evaluate_traffic_silence
+    return case
+
+
+def floor_leaky(product, k):
+    # the floor leak acc >>> k, which leaves a positive sum below 2^k where it is
+    acc = np.zeros(product.shape[0:1] + product.shape[2:], dtype=np.int64)
+    history = np.empty_like(product)
+    for n in range(product.shape[1]):
+        acc -= acc >> k
+        acc += product[:, n]
+        np.clip(acc, tone_detector.ACC_MIN, tone_detector.ACC_MAX, out=acc)
+        history[:, n] = acc
+    return history
+
+
+def floor_leak_candidates(in_phase, quadrature, shift, thr, count):
+    return compare_only_candidates(in_phase, quadrature, shift, thr, count, floor_leaky)
+
+
+def unpowered_candidates(in_phase, quadrature, shift, thr, count):
+    return compare_only_candidates(in_phase, quadrature, shift, thr, count, tone_detector.leaky)
+
+
+def compare_only_candidates(in_phase, quadrature, shift, thr, count, leaky):
+    # flag rises and candidates of each stream with the given leak and no power term in the flag's compare.
+    # The timing compare keeps its power term.
+    product = tone_detector.products(in_phase, quadrature)
+    detection = leaky(product[1:3], 4 + shift)
+    level = 16 * detection[0] > thr * detection[1]
+    timing = tone_detector.fast(leaky(product[1:3], tone_detector.FAST_SHIFT), product[2])
+    rises = []
+    presented = []
+    for stream in range(level.shape[1]):
+        rises.append(tone_detector.flag_rises(level[:, stream], count))
+        qualified = tone_detector.intervals(timing[:, stream], product[0, :, stream], product[1, :, stream])
+        presented.append(tone_detector.arm(rises[-1], qualified))
+    return rises, presented
+
+
+def evaluate_traffic_silence(case):
+    in_phase, quadrature = scenario.build_stream(case)
+    apply_patterns(case, in_phase, quadrature)
+    found = scenario.detect(case, in_phase, quadrature)
+    if found:
+        raise ValueError("%s: candidates on ARFCNs %s" % (case.name, [entry["arfcn"] for entry in found]))
+
+    # the same streams through a detector without the flag's power term
+    variant, label, flags, candidates = case.variant
+    rises, presented = variant(in_phase, quadrature, case.shift, case.thr, case.count)
+    silence = range(TRAFFIC_QUIET_START, TRAFFIC_QUIET_START + TRAFFIC_QUIET_BEATS)
+    flagged = [arfcn for arfcn in range(scenario.ARFCNS) if any(rise in silence for rise in rises[arfcn])]
+    presenting = [arfcn for arfcn in range(scenario.ARFCNS) if presented[arfcn]]
+    if len(flagged) < flags or len(presenting) < candidates:
+        raise ValueError("%s: %s, flags in the silence on ARFCNs %s and candidates on ARFCNs %s"
+                         % (case.name, label, flagged, presenting))
+    checks = ["no candidate; %s, flags in the silence on ARFCNs %s and candidates on ARFCNs %s at beats %s"
+              % (label, ",".join(str(arfcn) for arfcn in flagged), ",".join(str(arfcn) for arfcn in presenting),
+                 ", ".join(str(entry["end"]) for arfcn in presenting for entry in presented[arfcn]))]
+
+    mask = (scenario.CHECK_CANDIDATES | scenario.CHECK_DEFERRALS | scenario.CHECK_CELLS | scenario.CHECK_PARITY
+            | scenario.CHECK_ORDER)
+    return {
+        "in_phase": in_phase,
+        "quadrature": quadrature,
+        "found": found,
+        "schedule": scenario.schedule(found, case.beats),
+        "cells": [],
+        "summary": [case.beats, 0, 0, 0, 0, mask],
+        "checks": checks,
+    }
+
+
 CASES = {
     "workload": workload,
     "hypotheses": hypotheses,
@@ -918,6 +1133,9 @@ CASES = {
     "candidates_zero": zero_sums,
     "late_booking": late_booking,
     "silence": silence,
+    "quiet_after_fcch": quiet_after_fcch,
+    "traffic_silence": traffic_silence,
+    "traffic_silence_low": traffic_silence_low,
 }
 CASES.update(settings_cases())
 

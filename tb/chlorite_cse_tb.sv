@@ -3583,7 +3583,9 @@ module chlorite_cse_tb;
       case_list = '{"settings_shift0_low", "settings_shift0_high", "settings_shift3_low", "settings_shift3_high"};
     end else if (test_name == "candidates") begin
       case_list = '{"candidates_close", "candidates_cancel", "candidates_restart", "candidates_zero", "late_booking",
-                    "silence"};
+                    "silence", "quiet_after_fcch", "traffic_silence", "traffic_silence_low"};
+    end else if (test_name == "quiet") begin
+      case_list = '{"quiet_after_fcch", "traffic_silence", "traffic_silence_low"};
     end else if (test_name == "deferred_reset" || test_name == "opening") begin
       if (test_name == "deferred_reset") begin
         run_deferred_reset();
