@@ -8,9 +8,9 @@ pins on Metal3 on its west and east edges and its supply pins on TopMetal1. The 
 pins from its own TopMetal2 grid, drives its clocks and times it from the views below. The function behind the
 pins is given in the specification and the interface specification.
 
-The figures in this manual come from run 26, the layout of release 1.2 (150 MHz, with spare cells) whose views are
+The figures in this manual come from run 27, the layout of release 1.2 (150 MHz, with spare cells) whose views are
 committed with this manual. They were read from those views, from the clock figures of the same views build, from
-run 26's final database with its extracted parasitics, and from the sign-off run on it (SIGNOFF PASS). Release 1.2
+run 27's final database with its extracted parasitics, and from the sign-off run on it (SIGNOFF PASS). Release 1.2
 is not released yet (section Open items). Release 1.1's manual stands at commit c6fc15c.
 
 Views
@@ -68,9 +68,9 @@ pin order file must be at its place in the database, and the flow's pin placemen
 where a reordered copy of the file puts them. OpenSTA reads each Liberty file alone, with no warning, and its
 pins, directions, area, supply pins and nominal conditions must agree with the database. Its clock-to-output
 at every output, rising and falling, at a load of 10 fF, must lie within 1% or 5 ps (whichever is larger) of
-the path on the database with that corner's parasitics and no derates. On run 26's views against its database
+the path on the database with that corner's parasitics and no derates. On run 27's views against its database
 the check passed, with 45 outputs (180 edges) compared at each corner and a worst difference of 0.9 ps at the slow
-corner (``pkt_rspeop`` rise) and 0.8 ps at the fast one (``pkt_rspdata[5]`` rise).
+corner (``pkt_rspdata[4]`` rise) and 0.7 ps at the fast one (``pkt_rspdata[1]`` rise).
 ``make check-views-bad`` moves ``irq`` by one track in a copy of the LEF and of the pin order file, delays its
 rising clock-to-output in a copy of the fast Liberty by 50 ps, and removes the slow Liberty from another copy,
 and it passes only if the check fails on each.
@@ -83,7 +83,7 @@ Outline and orientation
    :widths: 50 50
 
    * - Item
-     - Run 26
+     - Run 27
    * - Outline (LEF ``SIZE``, origin at the lower left corner)
      - 2,092.32 x 1,394.82 um
    * - Area (Liberty ``area``)
@@ -124,10 +124,10 @@ file says. The flow's stamps do not follow that file, so the floorplan stage mus
 change to it.
 
 The inputs ``pkt_cmddata[16]`` to ``pkt_cmddata[23]`` (reserved header bits) are not read inside the block and have
-no load. ``scan_mode`` reaches the test enables of the 252 clock gate cells and five gates of the reset
-synchronizers' bypass through a tree of 38 ``sg13g2_buf_4`` in two levels, the first of which is five buffers. Its
-pin capacitance is 0.52 pF at the slow corner. ``fabric_clk`` drives two ``sg13g2_buf_4``. Every other input goes to
-one cell, either a hold delay cell (125 pins) or a buffer, and every output is driven by a buffer. The ``scan_mode``
+no load. ``scan_mode`` reaches the test enables of the 263 clock gate cells and five gates of the reset
+synchronizers' bypass through a tree of 52 ``sg13g2_buf_4`` in two levels, the first of which is eight buffers. Its
+pin capacitance is 0.64 pF at the slow corner. ``fabric_clk`` drives two ``sg13g2_buf_4``. Every other input goes to
+one cell, either a hold delay cell (153 pins) or a buffer, and every output is driven by a buffer. The ``scan_mode``
 net also carries antenna diodes (section Keep-outs and antennas).
 
 Supply
@@ -172,7 +172,7 @@ every strap held at the supply.
 
    * - Supply figure
      - Requirement or share
-     - Run 26
+     - Run 27
    * - Static IR drop, whole path to the cells
      - 3% a rail
      -
@@ -184,9 +184,9 @@ every strap held at the supply.
      - 2.94%
    * - Power at the testbench workload, at 6.667 ns and 15.15 ns
      - 95 mW (release 1.2's goal)
-     - 93.5 mW, 26.7 mW of it in the clock tree
+     - 93.8 mW, 26.9 mW of it in the clock tree
 
-The drop and power figures are those of run 26's sign-off run (static drop with every TopMetal1 pin held at the
+The drop and power figures are those of run 27's sign-off run (static drop with every TopMetal1 pin held at the
 supply, activity from the workload run without cell delays).
 
 Clocks
@@ -195,15 +195,15 @@ Clocks
 Each clock pin drives the root of the block's own tree. The RTL has seventeen clock gates (``sg13g2_slgcp_1``),
 sixteen in the ``core_clk`` domain and one (the packet port's request words) in the ``fabric_clk`` domain, and
 before the tree is built each is split by location into copies that stand beside their registers, one for each
-group of at most 56 registers within 300 um (specification, section Clock tree and utilization targets). Run 26
-has 252 gate cells, the seventeen gates and 235 copies, which share their gate's enable and test enable. The main
+group of at most 56 registers within 300 um (specification, section Clock tree and utilization targets). Run 27
+has 263 gate cells, the seventeen gates and 246 copies, which share their gate's enable and test enable. The main
 tree reaches the copies like any other sink. Each SRAM clock is balanced with the registers that capture its data,
 and the 100 spare flops are clocked from ``core_clk`` like any register (section Spare cells).
 
 The insertion delay and the skew below are measured from an ideal edge at the clock pin to the rising edge at
 every register and SRAM clock pin, each arrival taken midway between its early and late value, with the
 extracted parasitics of that corner and that corner alone loaded. They are the clock figures of the views build
-of run 26.
+of run 27.
 
 .. list-table::
    :header-rows: 1
@@ -218,30 +218,30 @@ of run 26.
    * - ``core_clk``
      - slow
      - 9,772
-     - 2.199 ns
-     - 1.836 to 2.493 ns
-     - 0.657 ns
+     - 2.150 ns
+     - 1.891 to 2.545 ns
+     - 0.654 ns
    * - ``core_clk``
      - fast
      - 9,772
-     - 0.866 ns
-     - 0.745 to 0.983 ns
-     - 0.239 ns
+     - 0.841 ns
+     - 0.741 to 0.983 ns
+     - 0.242 ns
    * - ``fabric_clk``
      - slow
      - 392
-     - 0.831 ns
-     - 0.640 to 0.935 ns
-     - 0.296 ns
+     - 0.853 ns
+     - 0.627 to 0.980 ns
+     - 0.353 ns
    * - ``fabric_clk``
      - fast
      - 392
-     - 0.336 ns
-     - 0.268 to 0.374 ns
-     - 0.106 ns
+     - 0.342 ns
+     - 0.261 to 0.388 ns
+     - 0.128 ns
 
 Timed with the block's SDC, which drives each clock pin through an ``sg13g2_buf_4``, the mean insertion delay at
-the slow corner is 2.401 ns for ``core_clk`` and 0.972 ns for ``fabric_clk`` on run 26's database, against the
+the slow corner is 2.361 ns for ``core_clk`` and 0.991 ns for ``fabric_clk`` on run 27's database, against the
 specification's limits of 3.0 ns and 2.0 ns. The specification limits the spread only at the port registers.
 
 The chip's tree must reach the block's clock pins early by the block's insertion delay, so that the registers of
@@ -271,30 +271,30 @@ pin's ``capacitance`` is the block's own wire, so the chip's load adds to it.
      - Fast corner
    * - ``chan_ready`` clock-to-output
      - ``core_clk``
-     - 3.16 ns
-     - 1.22 ns
+     - 2.99 ns
+     - 1.15 ns
    * - ``irq`` clock-to-output
      - ``core_clk``
-     - 2.88 ns
-     - 1.12 ns
+     - 3.09 ns
+     - 1.18 ns
    * - ``pkt_*`` clock-to-output
      - ``fabric_clk``
-     - 1.27 to 1.92 ns
-     - 0.51 to 0.78 ns
+     - 1.31 to 1.93 ns
+     - 0.52 to 0.77 ns
    * - ``chan_valid``, ``chan_data`` setup, hold
      - ``core_clk``
-     - -1.17 ns, 1.81 ns
-     - -0.45 ns, 0.70 ns
+     - -1.10 ns, 1.41 ns
+     - -0.42 ns, 0.52 ns
    * - ``frame_*`` setup, hold
      - ``core_clk``
-     - -1.10 ns, 1.69 ns
-     - -0.43 ns, 0.68 ns
+     - -1.07 ns, 1.69 ns
+     - -0.41 ns, 0.67 ns
    * - ``pkt_*`` inputs setup, hold
      - ``fabric_clk``
-     - 3.32 ns, 0.36 ns
-     - 1.13 ns, 0.15 ns
+     - 3.01 ns, 0.35 ns
+     - 1.03 ns, 0.14 ns
 
-The figures are read from the Liberty views of run 26. The clock-to-output figures are at 10 fF of load beyond
+The figures are read from the Liberty views of run 27. The clock-to-output figures are at 10 fF of load beyond
 the pin's own capacitance and relative to the edge at the clock pin, and the setup and hold figures are the
 largest of their group. The long setup of the packet inputs is that of ``pkt_rspack``, which also drives the
 load enable of the response register (specification, section Port budgets).
@@ -304,8 +304,8 @@ Port budgets
 
 The SDC of each mode is the block's SDC as OpenSTA reads it in that mode at the slow corner, written out again with
 every port named. A port delay counts from the clock's arrival at a reference register of the block, the register
-nearest the mean insertion delay at the slow corner (``u_det6/cand_rise[9]`` for ``core_clk``,
-``u_pkt/rd_index[0]`` for ``fabric_clk`` in run 26), so it is the part of the cycle left to the chip when the
+nearest the mean insertion delay at the slow corner (``u_det6/corr[8]`` for ``core_clk``,
+``u_pkt/f_req_words[206]`` for ``fabric_clk`` in run 27), so it is the part of the cycle left to the chip when the
 chip's registers are balanced with the block's.
 
 .. list-table::
@@ -395,7 +395,7 @@ clocks and is timed in the ``func`` mode.
 
    * - Chain
      - Clock
-     - Flops in run 26
+     - Flops in run 27
      - Pins
    * - 0 to 6
      - ``core_clk``
@@ -406,7 +406,7 @@ clocks and is timed in the ``func`` mode.
      - 392
      - ``scan_in[7]``, ``scan_out[7]``, east
 
-One load of the longest chains takes 1,395 shift cycles, 55.8 us at 25 MHz. ``scan_mode`` carries 0.52 pF
+One load of the longest chains takes 1,395 shift cycles, 55.8 us at 25 MHz. ``scan_mode`` carries 0.64 pF
 (slow corner), and the chip's driver must be sized for it.
 
 Keep-outs and antennas
@@ -427,24 +427,24 @@ block's router placed on the net.
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Pins in run 26
+   * - Pins in run 27
      - ``ANTENNAGATEAREA``
      - ``ANTENNADIFFAREA``
-   * - 125 inputs to one hold delay cell
+   * - 153 inputs to one hold delay cell
      - 0.1092 um\ :sup:`2`
      -
-   * - 57 inputs to one ``sg13g2_buf_1``
+   * - 32 inputs to one ``sg13g2_buf_1``
      - 0.1807 um\ :sup:`2`
      -
-   * - ``scan_en``, ``scan_in[0]`` to ``scan_in[4]`` and ``scan_in[7]``, one ``sg13g2_buf_4`` each
+   * - ``scan_en``, ``scan_in[0]``, ``scan_in[6]`` and ``scan_in[7]``, one ``sg13g2_buf_4`` each
      - 0.3146 um\ :sup:`2`
      -
    * - ``fabric_clk``, two ``sg13g2_buf_4``
      - 0.6292 um\ :sup:`2`
      -
-   * - ``scan_mode``, five ``sg13g2_buf_4`` and diodes
-     - 1.5730 um\ :sup:`2`
-     - 42.3234 um\ :sup:`2`
+   * - ``scan_mode``, eight ``sg13g2_buf_4`` and diodes
+     - 2.5168 um\ :sup:`2`
+     - 90.6930 um\ :sup:`2`
    * - ``core_rst_n`` (``sg13g2_buf_8``), ``core_clk`` (``sg13g2_buf_16``)
      - 0.7254, 1.4508 um\ :sup:`2`
      -
@@ -455,14 +455,14 @@ block's router placed on the net.
 With these the chip's antenna check sees the block's gates and diodes on nets that cross its edge. The LEF gives
 no ``ANTENNAPARTIALMETALAREA``, so the metal of such a net inside the block is not counted. Inside the block the
 SRAM inputs are protected by the flow's last routing stage with diodes and, where a diode cannot join, a buffer
-beside the pin. In run 26 the router's antenna check after that stage found no violation, sign-off's antenna check
+beside the pin. In run 27 the router's antenna check after that stage found no violation, sign-off's antenna check
 passed, and the stricter antenna deck found no marker on the GDS.
 
 Spare cells
 ===========
 
 The base layers carry 100 groups of spare cells for a later change in metal alone, on a grid of about 145 by 150
-um over the core, so that every movable cell lies within 150 um of a group (106.6 um at most in run 26). Each group
+um over the core, so that every movable cell lies within 150 um of a group (112.8 um at most in run 27). Each group
 holds one ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
 ``sg13g2_a21oi_1`` and ``sg13g2_buf_2`` with their inputs tied low by ties of the group's own, and one
 ``sg13g2_sdfrbpq_1`` clocked from ``core_clk`` and stitched into a core scan chain, with its data tied low and
@@ -474,10 +474,8 @@ in run 21's sign-off run).
 Open items
 ==========
 
-- Release 1.2 is not released. Run 26, with the RTL that mends four faults of the scheduler and the tone detectors
-  (the windows' opening beat, deferral deadlines and a silence after an FCCH), passed sign-off with ``--record``
-  (SIGNOFF PASS) and the project's own checks; a release run from a clean checkout has not been made. The mends
-  change no port or pin of the block.
+- Release 1.2 is not released. Run 27 passed sign-off with ``--record`` (SIGNOFF PASS) and the project's own
+  checks, and a release run from a clean checkout has not been made.
 - The Liberty views carry only the paths through the pins, so they show no path inside the block.
 - There is no typical-corner Liberty, no power data in the Liberty views and no view of the ``shift`` mode's
   timing other than its SDC.

@@ -1098,7 +1098,7 @@ watches the packet port in every run. Each run prints ``BENCH PASS`` at its end 
 ``BENCH FAIL`` with the failing check, or a watchdog message, otherwise. The checker reports a violation with
 ``$error``. The runs are the entries of the bench in the design description, one ``+test`` name each, and
 together they must take less than 40 s in Verilator. The parts opening, late_booking, deadline and silence can
-also be run alone under their own ``+test`` names.
+also be run alone under their own ``+test`` names, and the three quiet cases together under ``+test=quiet``.
 
 .. list-table::
    :header-rows: 1
@@ -1142,7 +1142,11 @@ also be run alone under their own ``+test`` names.
      - Cases candidates_close, candidates_cancel, candidates_restart and candidates_zero, then case late_booking,
        a tone of 16 FCCH bursts whose candidate comes 63 beats after its window start, with the stream standing
        until the booking shows in RINGS, and case silence, a clean FCCH on ARFCNs 0 to 2 followed by 600, 885 and
-       2,100 beats of I = Q = 0. The two deferral cancel phases below come last.
+       2,100 beats of I = Q = 0. The quiet cases follow: quiet_after_fcch, six FCCHs each followed by 600 to 2,100
+       quiet beats with one LSB every 3 to 8 beats, whose candidates must be booked before the traffic returns,
+       and traffic_silence and traffic_silence_low, traffic without an FCCH and 1,000 beats of I = Q = 0 at the
+       reset value of DETECT and at shift 0, thr 5, count 96, which must give no candidate. The two deferral
+       cancel phases below come last.
 
 In the first deferral cancel phase the testbench makes its own stream, a tone of 296 beats on chosen ARFCNs and noise
 elsewhere. ARFCNs 0 to 5 open their windows together and take the six rings, and ARFCN 6 opens about 40 beats later

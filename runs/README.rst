@@ -290,11 +290,23 @@ DRC counts start at global and detailed routing. Run 4's figures are sign-off's,
      - 73,039
      - the same as run 24
      - the same record; power 93.50 mW; the strict antenna deck finds no marker
+   * - 27
+     - 8379ec3 (RTL and flow), 10 threads
+     - GDS from an empty build folder, ``signoff run --record`` and the own checks (SIGNOFF PASS)
+     - +0.198
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 72,893
+     - 1,516,562 with macros, starting utilization 53.83%
+     - `Quiet channel in the tone detector <quiet_channel.rst>`_; power 93.83 mW; the strict antenna deck finds
+       no marker
 
 The model's detector study is recorded in `Detector timing study <detector_study.rst>`_, since it changed the RTL.
-The layout picture ``layout.png`` shows run 26's final layout, and ``placement_units.png`` its standard cells by
+The layout picture ``layout.png`` shows run 27's final layout, and ``placement_units.png`` its standard cells by
 unit. From run 15 the core clock is 6.667 ns, and the synthesized area is given with the macros, as the floorplan
-step prints it. The setup, TNS and hold figures of runs 5, 8, 9, 12, 14, 20, 23 and 26 are sign-off's, on its
+step prints it. The setup, TNS and hold figures of runs 5, 8, 9, 12, 14, 20, 23, 26 and 27 are sign-off's, on its
 extracted parasitics; run 6's are the flow's at global routing, after its repair, run 7's the flow's on the
 extracted wires after its first ECO round, run 10's the flow's on the extracted wires before its second ECO round's
 repair, run 11's the flow's estimate at global routing, run 13's the flow's on the extracted wires after its last
