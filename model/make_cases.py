@@ -102,6 +102,10 @@ FLOOR_CANDIDATES = 2
 # the lowest allowed corner, where a run of the flag can reach its count in the silence before both sums leak to 0
 LOW_DETECT = (0, 5, 96)
 
+# tones strong enough that im_sum leaves 22 bits signed while re_sum stays inside them, so that the scheduler
+# must shift both sums before the CORDIC; a sum of 256 products passes 2^21 above an amplitude of about 90.5
+STRONG_AMPLITUDES = (95.0, 127.0, 100.0, 120.0, 105.0, 115.0, 110.0, 125.0)
+
 
 def first_frame(generator):
     return 51 * int(generator.integers(0, HYPERFRAME // 51)) + 1 + 10 * int(generator.integers(0, 5))
@@ -502,6 +506,35 @@ def zero_sums():
         return "ARFCN %d presents tone sums of zero, ARFCN %d a plain tone after it" % (ZERO_ARFCN, TONE_ARFCN)
 
     case.checks = [zero]
+    return case
+
+
+def strong_tones():
+    # an FCCH and SCH on every ARFCN, one ARFCN at a time, at amplitudes at which both sums must be shifted
+    # right once before the CORDIC; the case fails to build if a candidate's sums fit 22 bits as they are
+    case = scenario.Case("candidates_strong", 150 + 7 * SPACING + WINDOW_END, *DETECT, seed=47)
+    generator = np.random.default_rng(case.seed)
+    cells = Cells(generator)
+    for arfcn in range(scenario.ARFCNS):
+        carrier = case.carrier(arfcn, STRONG_AMPLITUDES[arfcn], 30.0, float(generator.uniform(-1500.0, 1500.0)))
+        cells.add(carrier, arfcn, 150 + arfcn * SPACING + float(generator.uniform(0.0, 2.0)))
+
+    def scaled(result, records):
+        found = result["found"]
+        limit = 1 << 21
+        wide = [entry["arfcn"] for entry in found
+                if not -limit <= entry["im"] < limit and -limit <= entry["re"] < limit]
+        if sorted(wide) != list(range(scenario.ARFCNS)):
+            raise ValueError("candidates_strong: im_sum beyond 22 bits with re_sum inside them only on ARFCNs %s"
+                             % sorted(wide))
+        shifts = sorted({resolver.normalize_shift(entry["re"], entry["im"]) for entry in found})
+        if shifts != [1]:
+            raise ValueError("candidates_strong: the sums take right shifts %s before the CORDIC" % shifts)
+        return ("every ARFCN presents im_sum beyond 22 bits signed (%d to %d) with re_sum inside them, so both sums "
+                "take one right shift before the CORDIC" % (min(entry["im"] for entry in found),
+                                                             max(entry["im"] for entry in found)))
+
+    case.checks = [scaled]
     return case
 
 
@@ -1131,6 +1164,7 @@ CASES = {
     "candidates_cancel": cancel_on_disable,
     "candidates_restart": restart_after_enable,
     "candidates_zero": zero_sums,
+    "candidates_strong": strong_tones,
     "late_booking": late_booking,
     "silence": silence,
     "quiet_after_fcch": quiet_after_fcch,

@@ -12,11 +12,16 @@ CLOSE_METRIC = 0.97
 TRAINING_SIGNS = 1 - 2 * sch_code.TRAINING_BITS
 
 
-def normalize(re, im):
+def normalize_shift(re, im):
     # the smallest common right shift that fits both sums in 22 bits signed
     shift = 0
     while not all(-(1 << 21) <= value >> shift < (1 << 21) for value in (re, im)):
         shift += 1
+    return shift
+
+
+def normalize(re, im):
+    shift = normalize_shift(re, im)
     return re >> shift, im >> shift
 
 

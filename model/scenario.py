@@ -299,6 +299,7 @@ def evaluate(case):
     cells, parity_failures, decoded = resolve_captures(case, found, result, in_phase, quadrature, first_beat)
     checks += decoded
 
+    result["found"] = found
     for check in case.checks:
         checks.append(check(result, cells))
 
