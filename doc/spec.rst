@@ -1098,7 +1098,8 @@ watches the packet port in every run. Each run prints ``BENCH PASS`` at its end 
 ``BENCH FAIL`` with the failing check, or a watchdog message, otherwise. The checker reports a violation with
 ``$error``. The runs are the entries of the bench in the design description, one ``+test`` name each, and
 together they must take less than 40 s in Verilator. The parts opening, late_booking, deadline and silence can
-also be run alone under their own ``+test`` names, and the three quiet cases together under ``+test=quiet``.
+also be run alone under their own ``+test`` names, the three quiet cases together under ``+test=quiet``, and the
+case candidates_strong alone under ``+test=strong``.
 
 .. list-table::
    :header-rows: 1
@@ -1126,7 +1127,10 @@ also be run alone under their own ``+test`` names, and the three quiet cases tog
        jobs wait. The stream stands after beat ws - 1 or ws - 2 until every ring is free, or it comes at the
        channelizer's rate (239 to 259 cycles a beat) with the first ring released in the gap before beat ws.
    * - resolve_reset
-     - Core resets spread over a resolution, each giving the cells and RESOLVE of a reset with no job running
+     - Core resets spread over a resolution, each giving the cells and RESOLVE of a reset with no job running.
+       Six fall at random moments of the job and three while the soft values flow to the decoder, 10, 40 and 70
+       cycles before the last soft value, which lies 51 cycles before the rise of ``irq`` in a trial without a
+       reset in the job
    * - reset_core
      - A power-on reset with ``core_rst_n`` at the minimum length, then core resets at the minimum length in every
        core cycle of a READ and of a WRITE with the stream running, and 80 core resets across a long READ with
@@ -1139,13 +1143,15 @@ also be run alone under their own ``+test`` names, and the three quiet cases tog
      - Register map, status codes, back-to-back packets, eight ``pkt_rspack`` patterns, cell reads held back,
        fabric resets that cut a CELL_READ, and three fabric resets right after a CELL_READ's last acknowledge
    * - candidates
-     - Cases candidates_close, candidates_cancel, candidates_restart and candidates_zero, then case late_booking,
-       a tone of 16 FCCH bursts whose candidate comes 63 beats after its window start, with the stream standing
-       until the booking shows in RINGS, and case silence, a clean FCCH on ARFCNs 0 to 2 followed by 600, 885 and
-       2,100 beats of I = Q = 0. The quiet cases follow: quiet_after_fcch, six FCCHs each followed by 600 to 2,100
-       quiet beats with one LSB every 3 to 8 beats, whose candidates must be booked before the traffic returns,
-       and traffic_silence and traffic_silence_low, traffic without an FCCH and 1,000 beats of I = Q = 0 at the
-       reset value of DETECT and at shift 0, thr 5, count 96, which must give no candidate. The two deferral
+     - Cases candidates_close, candidates_cancel, candidates_restart and candidates_zero, then case
+       candidates_strong, an FCCH and SCH on each ARFCN at amplitudes of 95 to 127 whose im_sum lies beyond 22 bits
+       signed while re_sum lies inside them, with the coarse frequency of every candidate compared, then case
+       late_booking, a tone of 16 FCCH bursts whose candidate comes 63 beats after its window start, with the stream
+       standing until the booking shows in RINGS, and case silence, a clean FCCH on ARFCNs 0 to 2 followed by 600,
+       885 and 2,100 beats of I = Q = 0. The quiet cases follow: quiet_after_fcch, six FCCHs each followed by 600 to
+       2,100 quiet beats with one LSB every 3 to 8 beats, whose candidates must be booked before the traffic
+       returns, and traffic_silence and traffic_silence_low, traffic without an FCCH and 1,000 beats of I = Q = 0 at
+       the reset value of DETECT and at shift 0, thr 5, count 96, which must give no candidate. The two deferral
        cancel phases below come last.
 
 In the first deferral cancel phase the testbench makes its own stream, a tone of 296 beats on chosen ARFCNs and noise
