@@ -12,7 +12,7 @@ SIGNOFF_OUT = build/signoff
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TESTS = workload hypotheses settings offset aligned candidates deferred_reset resolve_reset reset_core reset_fabric reset_both port
 
-.PHONY: cases study sim bench early ci picture check-lanes own-checks clock-power stage-cells skew-trace unit-paths picture-units
+.PHONY: cases study sim sim-main sim-resolve bench early ci picture check-lanes own-checks clock-power stage-cells skew-trace unit-paths picture-units
 
 # test cases from the reference model
 cases:
@@ -21,19 +21,42 @@ cases:
 study:
 	python3 model/detector_study.py
 
-# quick local simulation of every bench run, outside sign-off
-sim:
+# quick local simulation of every run of both benches, outside sign-off: chlorite_cse_tb (the design
+# description's bench) and chlorite_cse_resolve_tb (the extra bench of the sign-off configuration); a run that
+# does not print BENCH PASS as its last verdict line fails the target after all runs
+SIM_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))") \
+  tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+RESOLVE_TESTS = strong soft_reset
+VERILATE = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL
+
+sim: sim-main sim-resolve
+
+sim-main:
 	mkdir -p build/sim
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-	  --top-module chlorite_cse_tb -Mdir build/sim/obj -o sim \
-	  $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
-	  tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-	  $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	  > build/sim/build.log
+	$(VERILATE) --top-module chlorite_cse_tb -Mdir build/sim/obj -o sim $(SIM_SOURCES) \
+	  tb/chlorite_cse_tb.sv tb/vci_protocol_checker.sv > build/sim/build.log
+	failed=0; \
 	for test in $(TESTS); do \
 	  build/sim/obj/sim +test=$$test +period_ns=6.667 > build/sim/$$test.log 2>&1; \
-	  printf '%-16s %s\n' $$test "$$(tail -1 build/sim/$$test.log)"; \
-	done
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' build/sim/$$test.log | tail -1); \
+	  printf '%-16s %s\n' $$test "$${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+sim-resolve:
+	mkdir -p build/sim_resolve
+	$(VERILATE) --top-module chlorite_cse_resolve_tb -Mdir build/sim_resolve/obj -o sim $(SIM_SOURCES) \
+	  tb/chlorite_cse_resolve_tb.sv tb/vci_protocol_checker.sv > build/sim_resolve/build.log
+	failed=0; \
+	for test in $(RESOLVE_TESTS); do \
+	  build/sim_resolve/obj/sim +test=$$test +period_ns=6.667 > build/sim_resolve/$$test.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' build/sim_resolve/$$test.log | tail -1); \
+	  printf '%-16s %s\n' $$test "$${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # sign-off checks that need only the sources
 bench:

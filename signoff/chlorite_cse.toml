@@ -10,6 +10,24 @@ synth = "$flow/results/ihp-sg13g2/chlorite_cse/base/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/chlorite_cse/base/6_final.odb"
 gds = "$flow/results/ihp-sg13g2/chlorite_cse/base/6_final.gds"
 
+# a second bench of the same top (tb/chlorite_cse_resolve_tb.sv): case candidates_strong, whose im_sums need the
+# scheduler's scaling before the CORDIC, and core resets while the soft values flow to the decoder
+[[extra_bench]]
+top = "chlorite_cse_resolve_tb"
+files = ["tb/chlorite_cse_resolve_tb.sv", "tb/vci_protocol_checker.sv"]
+plusargs = ["+test=strong", "+test=soft_reset"]
+
+# two one-line faults of the RTL that the first bench does not see, each caught by a run of the second bench
+[[fault]]
+patch = "tests/faults/soft_valid_reset.patch"
+command = "make sim-resolve RESOLVE_TESTS=soft_reset"
+says = "soft_reset       BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/scaled_either_sum.patch"
+command = "make sim-resolve RESOLVE_TESTS=strong"
+says = "strong           BENCH FAIL"
+
 # one SDC serves both modes; it reads the mode's name and sets the periods and case analysis
 [[mode]]
 name = "func"

@@ -64,8 +64,6 @@ module chlorite_cse_tb;
   localparam int           CHANNEL_FASTEST = 239;
   localparam int           CHANNEL_SLOWEST = 259;
   localparam int           RELEASE_TO_RESULT = 57;
-  localparam int           SOFT_TO_RESULT = 51;
-  localparam int           SOFT_VALUES = 78;
   localparam logic [31:0]  RINGS_MASK = 32'h00FF_FF3F;
 
   // ports
@@ -1782,8 +1780,6 @@ module chlorite_cse_tb;
   // core resets spread over a resolution
   // the stream stops after the first capture, with a second one half done; the first trial resets after the
   // first job has ended, and every later trial must give its cells and RESOLVE exactly as that one
-  // trials 7 to 9 reset while the first job's soft values flow to the decoder, placed from its result at irq in
-  // the first trial
   task automatic run_resolve_reset();
     logic [31:0] resolve;
     logic [47:0] reference_cells [0:15];
@@ -1794,17 +1790,10 @@ module chlorite_cse_tb;
     int          job_cycles;
     int          spread;
     int          trials;
-    int          random_trials;
-    int          stand_cycle;
-    int          result_cycles;
-    int          soft_before [0:2];
 
-    random_trials = 7;
-    trials = random_trials + 3;
+    trials = 7;
     job_cycles = 2800;
-    spread = job_cycles / (random_trials - 1);
-    result_cycles = 0;
-    soft_before = '{10, 40, 70};
+    spread = job_cycles / (trials - 1);
     reference_count = 0;
     reference_cycles = 16'd0;
     for (int trial = 0; trial < trials; trial++) begin
@@ -1826,42 +1815,16 @@ module chlorite_cse_tb;
         finish_run();
       end
 
-      if (trial == 0 || trial >= random_trials) begin
-        irq_enable_value = 32'h7;
-        write_register(REG_IRQ_ENABLE, irq_enable_value);
-      end
-
       stream_limit = reset_beat;
       while (stream_next < reset_beat) begin
         @(posedge core_clk);
       end
-      stand_cycle = core_cycle;
       if (trial == 0) begin
         delay = 2 * job_cycles;
-      end else if (trial < random_trials) begin
-        delay = (trial - 1) * spread + random_below(spread);
       end else begin
-        delay = result_cycles - SOFT_TO_RESULT - soft_before[trial - random_trials];
+        delay = (trial - 1) * spread + random_below(spread);
       end
       repeat (delay) @(posedge core_clk);
-      if (trial == 0) begin
-        if (irq !== 1'b1 || irq_rise_cycle <= stand_cycle) begin
-          fail($sformatf("trial 0: irq %b, no result of the first job within %0d cycles after its capture", irq,
-                         delay));
-          finish_run();
-        end
-        result_cycles = irq_rise_cycle - stand_cycle;
-        $display("trial 0: the first job's result at irq %0d cycles after the last beat of its capture",
-                 result_cycles);
-        if (result_cycles - SOFT_TO_RESULT - SOFT_VALUES < job_cycles / 2) begin
-          fail($sformatf("trial 0: a result %0d cycles after the capture leaves no soft values to reset in",
-                         result_cycles));
-          finish_run();
-        end
-      end else if (trial >= random_trials && irq !== 1'b0) begin
-        fail($sformatf("trial %0d: irq high %0d cycles after the capture, before the last soft value", trial,
-                       delay));
-      end
       #(random_between(0.1, core_period - 0.1));
       $display("trial %0d: core reset %0d core cycles after the last beat of the first capture", trial, delay);
       pulse_resets(1'b1, 1'b0);
@@ -3619,13 +3582,10 @@ module chlorite_cse_tb;
     end else if (test_name == "settings") begin
       case_list = '{"settings_shift0_low", "settings_shift0_high", "settings_shift3_low", "settings_shift3_high"};
     end else if (test_name == "candidates") begin
-      case_list = '{"candidates_close", "candidates_cancel", "candidates_restart", "candidates_zero",
-                    "candidates_strong", "late_booking", "silence", "quiet_after_fcch", "traffic_silence",
-                    "traffic_silence_low"};
+      case_list = '{"candidates_close", "candidates_cancel", "candidates_restart", "candidates_zero", "late_booking",
+                    "silence", "quiet_after_fcch", "traffic_silence", "traffic_silence_low"};
     end else if (test_name == "quiet") begin
       case_list = '{"quiet_after_fcch", "traffic_silence", "traffic_silence_low"};
-    end else if (test_name == "strong") begin
-      case_list = '{"candidates_strong"};
     end else if (test_name == "deferred_reset" || test_name == "opening") begin
       if (test_name == "deferred_reset") begin
         run_deferred_reset();
