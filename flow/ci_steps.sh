@@ -27,8 +27,10 @@ wait
 step lanes bash checks/lanes_check.sh
 step early signoff run signoff/chlorite_cse.toml -j 8 --early build/flow/results/ihp-sg13g2/chlorite_cse/base/3_place.odb --out build/signoff/early
 step floorplan make --no-print-directory check-floorplan
+# the project's planted faults: each must fail the test that its [[fault]] entry names
+step faults signoff run signoff/chlorite_cse.toml -j 4 --only faults --out build/signoff/faults
 
 passed=$(grep -l '^PASS' build/ci/*.result | wc -l)
 failed=$(grep -l '^FAIL' build/ci/*.result | wc -l)
 echo "$passed passed, $failed failed"
-[ "$passed" -eq 5 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 6 ] && [ "$failed" -eq 0 ]
