@@ -1098,8 +1098,7 @@ watches the packet port in every run. Each run prints ``BENCH PASS`` at its end 
 ``BENCH FAIL`` with the failing check, or a watchdog message, otherwise. The checker reports a violation with
 ``$error``. The runs are the entries of the bench in the design description, one ``+test`` name each, and
 together they must take less than 40 s in Verilator. The parts opening, late_booking, deadline and silence can
-also be run alone under their own ``+test`` names, the three quiet cases together under ``+test=quiet``, and the
-case candidates_strong alone under ``+test=strong``.
+also be run alone under their own ``+test`` names, and the three quiet cases together under ``+test=quiet``.
 
 .. list-table::
    :header-rows: 1
@@ -1127,10 +1126,7 @@ case candidates_strong alone under ``+test=strong``.
        jobs wait. The stream stands after beat ws - 1 or ws - 2 until every ring is free, or it comes at the
        channelizer's rate (239 to 259 cycles a beat) with the first ring released in the gap before beat ws.
    * - resolve_reset
-     - Core resets spread over a resolution, each giving the cells and RESOLVE of a reset with no job running.
-       Six fall at random moments of the job and three while the soft values flow to the decoder, 10, 40 and 70
-       cycles before the last soft value, which lies 51 cycles before the rise of ``irq`` in a trial without a
-       reset in the job
+     - Core resets spread over a resolution, each giving the cells and RESOLVE of a reset with no job running
    * - reset_core
      - A power-on reset with ``core_rst_n`` at the minimum length, then core resets at the minimum length in every
        core cycle of a READ and of a WRITE with the stream running, and 80 core resets across a long READ with
@@ -1143,15 +1139,13 @@ case candidates_strong alone under ``+test=strong``.
      - Register map, status codes, back-to-back packets, eight ``pkt_rspack`` patterns, cell reads held back,
        fabric resets that cut a CELL_READ, and three fabric resets right after a CELL_READ's last acknowledge
    * - candidates
-     - Cases candidates_close, candidates_cancel, candidates_restart and candidates_zero, then case
-       candidates_strong, an FCCH and SCH on each ARFCN at amplitudes of 95 to 127 whose im_sum lies beyond 22 bits
-       signed while re_sum lies inside them, with the coarse frequency of every candidate compared, then case
-       late_booking, a tone of 16 FCCH bursts whose candidate comes 63 beats after its window start, with the stream
-       standing until the booking shows in RINGS, and case silence, a clean FCCH on ARFCNs 0 to 2 followed by 600,
-       885 and 2,100 beats of I = Q = 0. The quiet cases follow: quiet_after_fcch, six FCCHs each followed by 600 to
-       2,100 quiet beats with one LSB every 3 to 8 beats, whose candidates must be booked before the traffic
-       returns, and traffic_silence and traffic_silence_low, traffic without an FCCH and 1,000 beats of I = Q = 0 at
-       the reset value of DETECT and at shift 0, thr 5, count 96, which must give no candidate. The two deferral
+     - Cases candidates_close, candidates_cancel, candidates_restart and candidates_zero, then case late_booking,
+       a tone of 16 FCCH bursts whose candidate comes 63 beats after its window start, with the stream standing
+       until the booking shows in RINGS, and case silence, a clean FCCH on ARFCNs 0 to 2 followed by 600, 885 and
+       2,100 beats of I = Q = 0. The quiet cases follow: quiet_after_fcch, six FCCHs each followed by 600 to 2,100
+       quiet beats with one LSB every 3 to 8 beats, whose candidates must be booked before the traffic returns,
+       and traffic_silence and traffic_silence_low, traffic without an FCCH and 1,000 beats of I = Q = 0 at the
+       reset value of DETECT and at shift 0, thr 5, count 96, which must give no candidate. The two deferral
        cancel phases below come last.
 
 In the first deferral cancel phase the testbench makes its own stream, a tone of 296 beats on chosen ARFCNs and noise
@@ -1180,6 +1174,41 @@ complete and OK before the reset, and ``pkt_rspval`` must stay 0 for 40 fabric c
 two lower than before, and the first CELL_READ after the reset must be answered OK with the cells that follow,
 none of them returned before.
 
+Second bench
+------------
+
+The second bench ``chlorite_cse_resolve_tb`` (``tb/chlorite_cse_resolve_tb.sv``) is the extra bench of the
+sign-off configuration. It drives the same ports with a simpler host, which sends one request at a time,
+acknowledges every response word at once and checks each response's length, echo and status, and it keeps the
+Basic VCI protocol checker on the packet port and ``frame_strobe`` at 0. The power-on reset holds both pins for 20
+fabric cycles, and every later core reset lasts the minimum of 19 core cycles. A run that is still going when its
+watchdog expires fails. Its runs count for sign-off's coverage and mutant checks outside a release run, and
+``make sim`` runs them with those of the first bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - strong
+     - Case candidates_strong: an FCCH and SCH on each ARFCN in turn at amplitudes of 95 to 127, so that each
+       candidate's im_sum lies beyond 22 bits signed and its re_sum inside them, and the scheduler must shift both
+       sums right before the CORDIC (section Coarse frequency). Every cell is compared with the model in
+       order, with ARFCN, BSIC and FN, and every candidate log entry with its ARFCN, centre beat and a coarse
+       frequency within 2 units of the model's. The counts of candidates, deferrals, cells and parity failures
+       (none) must equal the model's, and ``irq`` must be 0 once the queue is read.
+   * - soft_reset
+     - Case resolve_reset, whose stream stands after the first capture. In the first trial the rise of ``irq``
+       with the stream standing gives the first job's result, 2,742 core cycles after the last beat of the
+       capture. Each of three more trials restarts the case after a core reset and resets the core again 10, 40
+       or 70 cycles before the last of the job's 78 soft values, which lies 51 cycles before the result (section
+       Decoding); ``irq`` must still be 0 then. After each such reset the rest of the stream must give the
+       model's three cells, with the peak h, and each trial must give the first trial's cells and RESOLVE.
+
+The model's generator makes case candidates_strong with the others (``make cases``) and fails when a candidate's
+sums would need no shift or its im_sum alone would fit in 22 bits.
+
 Requirements and checks
 -----------------------
 
@@ -1191,7 +1220,8 @@ Requirements and checks
      - Runs
      - Checks
    * - ``core_rst_n`` alone in mid-traffic
-     - reset_core, deferred_reset, resolve_reset, and between the cases of settings and candidates
+     - reset_core, deferred_reset, resolve_reset, soft_reset (second bench), and between the cases of settings and
+       candidates
      - ``chan_ready`` and ``irq`` 0 from the first core edge of the reset and ``chan_ready`` 0 until the third edge
        after it, ``pkt_cmdack`` 0 from the fifth fabric edge, a cut packet answered RESET, a READ under the reset
        returning the values from before or after it, registers, counters and bookings at their reset values, and
